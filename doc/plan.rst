@@ -1,0 +1,254 @@
+.. ===========================================================================
+.. plan.rst: specification and implementation plan
+.. ===========================================================================
+
+=====================================
+Inkster-FHI implementation plan
+=====================================
+
+1 Design
+========
+
+Inkster-FHI is the fronthaul delay and impairment unit of a radio access
+tester ASIC. ``NUM_LANES`` identical lane pipes carry 66-bit words from the
+receive lane PHYs to the transmit lane PHYs at up to 25.78125 Gb/s each, one
+block per 2.64 cycles of the 1.03125 GHz ``clk_core``. Every lane locks to its
+stream, holds it in a delay line of up to 256 blocks plus 0 to 65 bits and a
+1/64 UI phase code, corrupts chosen blocks under a shared impairment program,
+and recomputes the Ethernet FCS or the RS(528,514) parity before it sends the
+stream on. A register port on ``clk_cfg`` and a radio timebase on ``clk_ref``
+complete the block.
+
+The behaviour at the ports and registers is specified in the interface
+specification (doc/interface.rst). This plan gives the structure that carries
+it: units, pipeline, memories, clocks, floorplan and budgets. The block is
+built flat in ASAP7 as one level, ``inkster_fhi``.
+
+2 Lane pipe
+===========
+
+2.1 Units
+---------
+
+A lane is a generate block ``u_lane[k]`` of six units, listed in the following
+table. All of them run on the lane's regional clock and share its synchronous
+reset ``rst`` and the ``active`` level of the lane control.
+
+================  ===================  ===========================================================
+Instance          Module               Function
+================  ===================  ===========================================================
+``u_aligner``     ``lane_aligner``     receive register, gearbox check, 66-position bit slip,
+                                       block and codeword lock, descrambler, positions
+``u_delay``       ``lane_delay``       two 256x34 macros, write and read scheduling, step landing,
+                                       output positions, fill of unlocked blocks
+``u_impair``      ``lane_impair``      current and next rule, position match, XOR, rule fetch
+``u_reencode``    ``lane_reencode``    FCS-32 of eCPRI frames, RS(528,514) parity, scrambler
+``u_shift``       ``lane_shift``       0 to 65-bit shifter and transmit register
+``u_control``     ``lane_control``     park and wake sequence, counters, status select
+================  ===================  ===========================================================
+
+While ``active`` is 0 every lane unit holds the state that reset gives it and
+drives its valid output low. The lane control leaves ``active`` low during
+reset, while parked, and for a few cycles after each wake, so that a wake
+behaves as a reset of the lane's pipe.
+
+2.2 Pipeline
+------------
+
+Each unit passes blocks on with a one-cycle valid pulse and the block's
+attributes beside it. A block keeps its applied shift and phase with it, so
+every stage switches to a new setting exactly when the block of the step
+reaches it, with no separate tag logic.
+
+The stages and their cycles are given in the following table. Cycle 0 is the
+cycle in which ``rx_valid`` samples the word that completes a block.
+
+=====  ================================================  ============
+Cycle  Stage                                             Unit
+=====  ================================================  ============
+1      receive register and gearbox check                aligner
+2      bit slip to the locked offset                     aligner
+3      descrambler, lock, framing and position decode    aligner
+4      macro write (address = write pointer)             delay
+5      macro read (address = write pointer − delay)      delay
+6      read register, fill of unlocked blocks            delay
+7      position match and XOR                            impair
+8-10   FCS and RS parity, scrambler                      reencode
+11     shifter                                           shift
+12     transmit register                                 shift
+=====  ================================================  ============
+
+The word that holds a block's sync header comes at most 3 cycles before the
+word that completes it, so the pass-through latency is at most 15 cycles
+against the specification's 16.
+
+2.3 Aligner
+-----------
+
+The aligner registers ``rx_data`` and ``rx_valid`` at the pins and applies the
+gearbox rule to the registered valid. Its slip register holds the previous
+accepted word and selects a block from the 132-bit window at the current
+offset, with the offset registered and duplicated per byte to limit the
+select fanout. The third stage descrambles the payload, runs the lock state
+machine of the mode, and decodes the position. Its outputs ``blk_*`` are
+registered. ``blk_start`` marks a CPRI hyperframe start, an eCPRI start block
+or RS-FEC index 0, on locked blocks only.
+
+2.4 Delay line
+--------------
+
+Each address of the two macros holds one block and two tags: the low macro
+takes block bits [32:0] and the lock tag, the high macro bits [65:33] and the
+start tag. Both macros are always accessed together, write in the cycle after
+a block arrives and read in the next cycle.
+
+The unit counts blocks written since the last clear, saturating at 256. A read
+at a delay not below that count is sent as unlocked, which turns it into
+``FILL`` and hides old contents after a wake or at power-up.
+
+The applied delay, shift and phase are loaded from the settings at every clear.
+When the settings differ a step is pending (``step_pending``). The unit keeps
+its own position counters for the blocks that it reads, following the same
+rules as the aligner on the stored start and lock tags, and knows from them
+whether the block just read ends a basic frame or codeword. The read after
+that boundary uses the new delay, and the block read carries ``out_step``.
+The position of that block is the position of the next block under the old
+setting moved by the difference of the delays, which a shift-and-subtract
+divider by ``bf_blocks`` (CPRI) or by 80 (RS-FEC) works out while the step is
+pending. A step is taken only once that result is ready.
+
+2.5 Impairment
+--------------
+
+The unit holds two rule registers, the current rule and the next one. Only the
+current rule is compared. A hit XORs the rule's masks into the block, counts,
+and moves the next rule up, and the unit then fetches the rule after it. The
+fetch index is the entry ``next`` of the rule last fetched, or the lane's head
+entry after a rule with ``last`` set. A rule with ``last`` set completes a pass
+when it hits.
+
+Rules come from the program store's broadcast. A lane holds ``fetch_req`` high
+with a stable ``fetch_index`` until a broadcast with ``bc_lane`` equal to its
+number arrives, and changes them only in the cycle after that broadcast, a
+swap or a clear. ``swap`` flushes both registers and restarts the chain at the
+head, and a broadcast in the cycle of ``swap`` is ignored.
+
+2.6 Re-encoder
+--------------
+
+The re-encoder has a fixed latency of three cycles. Its FCS engine follows the
+frame from the start block, keeps the CRC over the bytes before the current
+block, and computes the CRC of the current block for the four byte counts that
+a following T0 to T3 block can leave before the FCS. It chooses among them
+with the look-ahead inputs ``la_*``, which carry the next block as it leaves
+the delay line. Its RS engine takes the message bits into a symbol buffer and
+updates the 14 parity symbols three message symbols a cycle, which is one
+cycle of backlog after the two-cycle gap that the gearbox allows, and restarts
+at index 0 and at a step. The scrambler runs last on CPRI and eCPRI lanes.
+
+2.7 Shifter and lane control
+----------------------------
+
+The shifter keeps the last block sent (``FILL`` after a clear) and forms each
+word from it and the new block at the block's shift. The result is registered
+in the transmit register beside the tx pins.
+
+The lane control drops ``active`` as soon as ``run`` is 0 and raises
+``parked`` after ``run`` has stayed 0 for 32 cycles, by which time every
+macro access and rule fetch of the lane has finished. When the clock returns
+with ``run`` at 1 it clears ``parked`` and raises ``active`` 8 cycles later.
+The status word is a multiplexer of the counters by ``status_sel``
+(0 ``LANE_STATUS``, 1 ``LANE_BLOCKS``, 2 ``LANE_GEARBOX``, 3 ``LANE_LOCKLOSS``,
+4 ``LANE_HITS``), without a register, so that it is right while the lane is
+parked.
+
+3 Shared logic
+==============
+
+3.1 Units
+---------
+
+The shared column ``u_shared`` (``fhi_shared``) holds the units in the
+following table.
+
+=================  =====================  ==========  ======================================================
+Instance           Module                 Clock       Function
+=================  =====================  ==========  ======================================================
+``u_regs``         ``shared_regs``        clk_cfg     register port, clk_cfg copies of settings and
+                                                      ``TB_LOAD``, reload sequencing after resets
+``u_cdc``          ``shared_cdc``         all three   request and acknowledge crossings, frame strobe
+                                                      crossings, three reset synchronizers
+``u_settings``     ``shared_settings``    clk_core    clk_core copy of the lane settings as levels, core
+                                                      side of register accesses, status select
+``u_program``      ``shared_program``     clk_core    two 64x256 banks, staging, swap, arbiter, broadcast
+``u_timebase``     ``shared_timebase``    clk_ref     10 ms frame counter, load, strobe
+``u_clocks``       ``shared_clocks``      clk_core    nine regional gates and their enable registers
+=================  =====================  ==========  ======================================================
+
+3.2 Register accesses
+---------------------
+
+The register port lives in clk_cfg. ``ID``, ``FRAME_COUNT`` and the clk_cfg
+copies are served there. Every other access crosses to clk_core as a held bus
+{write, address, data} qualified by a request toggle, and comes back as a held
+read-data bus qualified by an acknowledge toggle. ``TB_LOAD`` writes cross to
+clk_ref the same way. The port acknowledges once the far side's acknowledge
+has come back, so a write is acknowledged when the far copy holds it.
+
+The settings word of lane k, as the clk_core copy drives it, is given in the
+following table (``SET_W`` = 48 bits).
+
+=========  ==================
+Bits       Field
+=========  ==================
+[0]        run
+[2:1]      mode
+[3]        impair
+[10:4]     ``bf_blocks``
+[18:11]    delay blocks
+[25:19]    delay bits
+[31:26]    phase
+[47:32]    passes
+=========  ==================
+
+3.3 Crossings and resets
+------------------------
+
+Each crossing is a toggle with a held bus. The receiver keeps a last-seen copy
+of the synchronized toggle. While either end is in reset it takes no transfer
+and its last-seen copy follows the synchronizer, so a reset never invents or
+replays a transfer. Each domain's reset state reaches the others as a level
+that is set by the reset and cleared only by a handshake, so even a reset of
+one cycle is seen.
+
+After a clk_core reset the clk_core copy reports that it needs a reload. The
+clk_cfg side then writes every lane setting again, and only then resumes the
+access that was waiting, repeating it when the reset cut it. After a clk_cfg
+reset the clk_cfg side reads every setting back from clk_core and ``TB_LOAD``
+from clk_ref before it acknowledges anything. After a clk_ref reset the clk_cfg
+side writes ``TB_LOAD`` again.
+
+3.4 Program store
+-----------------
+
+Lane fetches read the active bank, and register writes and read-back use the
+inactive one. A round-robin arbiter grants one fetch a cycle. The rule read
+from the macro is registered, its fields are selected into the 124-bit
+broadcast word, and the broadcast register drives ``bc_valid``, ``bc_lane`` and
+``bc_rule`` to every lane. A lane is granted again no earlier than the cycle
+after its broadcast. A swap drops every grant in flight, so no broadcast after
+``swap_pulse`` carries a rule read before it.
+
+The broadcast word holds the rule fields in the order of the following table.
+
+==========  ======================
+Bits        Field
+==========  ======================
+[65:0]      XOR mask
+[66]        ``bad_fcs``
+[67]        ``last``
+[73:68]     ``next``
+[97:74]     position value
+[121:98]    position mask
+[123:122]   0
+==========  ======================
