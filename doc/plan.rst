@@ -252,3 +252,159 @@ Bits        Field
 [121:98]    position mask
 [123:122]   0
 ==========  ======================
+
+4 Memories
+==========
+
+The block holds 18 macros of the ASAP7 platform, listed in the following
+table.
+
+================  ==================  =====  =============================================
+Wrapper           Macro               Count  Use
+================  ==================  =====  =============================================
+``sram_256x34``   fakeram7_256x34     16     two per lane, 256 blocks with two tags
+``sram_64x256``   fakeram7_64x256     2      bank A and bank B of the impairment program
+================  ==================  =====  =============================================
+
+Both are single-port macros. The platform's model of the 256x34 ORs writes
+into the array and drives X on a read without ``ce_in``, and the 64x256 comes
+without a model, so the project has its own model of each with overwrite
+semantics and read data that holds until the next read. No RTL path uses the
+read data outside the cycle after its read. Both macros have only a typical
+timing view, so their delays carry a 10% derate, and every figure that rests on
+them is an estimate.
+
+The delay line writes one address and reads one address for each block. At
+full rate a block comes every 2.64 cycles and at most every 2 cycles, so the
+write and read of one block always fit between two blocks.
+
+5 Clocks, gates and resets
+==========================
+
+5.1 Clocks
+----------
+
+The three clocks are asynchronous to each other. Their periods and setup
+uncertainties (3% of the period) are given in the following table. Hold
+uncertainty is 8 ps on every clock.
+
+============  ==========  ===========  ==================
+Clock         Frequency   Period       Setup uncertainty
+============  ==========  ===========  ==================
+``clk_core``  1.03125 GHz  969.7 ps     29.1 ps
+``clk_ref``   122.88 MHz  8,138.1 ps   244.2 ps
+``clk_cfg``   100 MHz     10,000 ps    300 ps
+============  ==========  ===========  ==================
+
+In the scan shift mode ``shift`` every clock runs at 100 MHz, ``scan_en`` and
+``scan_mode`` are 1, and every clock gate is open through its test enable.
+
+5.2 Clock trunk
+---------------
+
+``clk_core`` enters at the middle of the south edge and drives a root buffer.
+Nine regional gates (one per lane and one for the shared column) stand in one
+bank within 10 um of the root, fed by a balanced pre-gate tree so that their
+outputs arrive within 30 ps of each other. Each gate drives one trunk buffer of
+equal size, and a trunk of placed buffers on M5 and M6 carries each gate
+output to the middle of its region, where the tree builder makes that region's
+subtree. Near regions are padded on their trunk. The budget of the tree at the
+slow corner is given in the following table.
+
+=================================================  =====================
+Sinks of ``clk_core``                              Budget
+=================================================  =====================
+insertion to every flop and macro                  at most 350 ps
+flops, die-wide                                    within 50 ps
+macro clock pins, ahead of their own lane's flops  25 ps (within 5 ps)
+all sinks, flops and macros                        within 80 ps
+registers on port paths, at every corner           within 40 ps of mean
+outputs of the nine regional gates                 within 30 ps
+=================================================  =====================
+
+The 25 ps lead of the macro clocks covers the macros' hold requirement at the
+fast corner (50 ps, 55 ps with the derate, plus 8 ps of uncertainty) against
+the clock-to-output of the launching flops, without rows of hold buffers.
+
+5.3 Gate enables
+----------------
+
+Each gate's enable comes straight from an enable register beside the gate,
+with no logic between them. The enable registers sit on the ungated root
+branch and are balanced like any flop, so they launch about 280 ps after the
+gate's clock pin sees the edge. With 80 ps of clock-to-output and 62 ps of gate
+setup at the slow corner that leaves about 500 ps of setup slack at the gate in
+one cycle, with no exception.
+
+A lane's enable stays high while the lane's ``run`` setting is 1 or the lane
+has not yet reported itself parked. The shared enable stays high while any lane
+runs, a transfer from clk_cfg is pending, a swap is armed, a frame strobe waits
+to be taken, or a reload after a reset is in progress. Every enable resets to
+open, so that synchronous resets reach every region.
+
+5.4 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The reset synchronizers
+stay out of the scan chains.
+
+7 Timing budgets
+================
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV early and late on cells
+and nets, and hold at SS and FF. Within one region a register-to-register path
+has about 820 ps for logic and wire after uncertainty (29 ps), OCV,
+clock-to-output and setup. A path between regions loses up to 80 ps of skew and
+about 25 ps more of OCV, which leaves about 770 ps. A stage holds no more than
+about 600 ps of logic at SS as a rule, so that wires and the tree fit in the
+rest. The known long paths and their plan are given in the following table.
+
+==============================================  ============================================
+Path                                            Plan
+==============================================  ============================================
+rx port to receive register                     register at the pin, in the lane's south band
+transmit register to tx port                    register at the pin, in the lane's north band
+bit slip and shifter (7 levels of 2:1 over      one stage each, shift amount registered and
+132 bits)                                       duplicated per byte
+FCS-32 over 64 bits with byte enables           two stages
+RS parity, 3 symbols a cycle                    one update per cycle, one cycle of backlog
+macro read to read register                     register beside the macro pins
+program broadcast, shared column to lane 0/7    one cycle, registered at both ends
+regional gate enable                            register beside the gate, no logic after it
+lane status word to the shared column           one cycle, no register in the lane
+settings levels to the lanes                    one cycle from the settings registers
+==============================================  ============================================
+
+8 Power
+=======
+
+The workload is every lane at full rate with impairments active. The macros
+take 58 mW at full rate (3 mW for each 256x34 and 5 mW for each 64x256), and the
+standard cells are expected to take a similar amount. Static IR drop must stay
+within 3% of the supply on each rail with those macro figures added, fed over
+the block's M7 supply pins.
+
+In the idle case every lane is parked while the register port and the timebase
+run. Only the root, the gate bank, the enable registers, the synchronizers, the
+clk_cfg and clk_ref domains and leakage then draw power. At least 90% of
+``clk_core`` flops sit behind a regional gate, and standard-cell power in the
+idle case must be at most 15% of the workload's.
+
+9 Test and measurement
+======================
+
+Scan uses 12 chains. Chains 0 to 7 hold the lanes, 8 and 9 the shared
+``clk_core`` flops, 10 the ``clk_cfg`` flops and 11 the ``clk_ref`` flops, so
+that no chain crosses a clock. Flops are swapped to SDFHx1 after the floorplan
+and stitched by location after global placement. The SDFHx1 has only an
+inverted output, so each chain inverts at every stage. The reset synchronizers
+stay out of the chains.
+
+The targets that the sign-off tool does not measure are measured by the
+project's own scripts on the final database: SLVT share, ``clk_core``
+insertion and skew, the spread of the nine gate outputs, the share of gated
+``clk_core`` flops, the idle power ratio, utilization and outline, a scan shift
+simulation through every chain, and a four-state simulation in which no
+control output is unknown after reset.

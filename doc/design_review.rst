@@ -1,0 +1,157 @@
+.. ===========================================================================
+.. design_review.rst: review findings of the plan and their cover
+.. ===========================================================================
+
+==============================
+Inkster-FHI design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary traffic, limits, errors and mode changes, and the budgets. The
+findings are listed in the following table, each with the failing case, its
+severity, the fix now in the specification and the bench run or flow run that
+covers it. Rows R1 to R14 come from the first review. Rows C1 to C6 come from a
+second reading of the plan against the requirements. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At lock offset 1 a block's last bit arrives 3 cycles after its sync
+       header, and the first budget left it in cycle 17.
+     - high
+     - Frame-end look-ahead on the read side. Latency counted from the word
+       holding the sync header, 12 cycles from the completing word, 15 worst.
+     - bench ``latency`` (offsets 0, 1, 33, 65)
+   * - R2
+     - A step from (10, 0, 0) to (9, 65, 63) switched controls in the read
+       cycle, 7 stages ahead of the block they belong to.
+     - high
+     - The first block after a step carries its shift, phase and position, and
+       each stage switches when it arrives.
+     - bench ``step``
+   * - R3
+     - With the shifter ahead of impairment and FCS, a 3-bit shift split FCS
+       bytes and a 65-bit shift split a sync header.
+     - high
+     - Shifter placed just before the transmit register.
+     - bench ``fcs_rs`` (shifts 0, 1, 33, 65)
+   * - R4
+     - Frames and FCS decoded on scrambled bytes, and a one-bit corruption
+       reached the far end as three.
+     - high
+     - Descrambler after block lock and scrambler after the re-encoder on
+       CPRI and eCPRI lanes.
+     - bench ``impair`` (one-bit corruption seen as one bit)
+   * - R5
+     - RS parity one cycle late after a 2-cycle gap, and a 102-bit backlog
+       under bursts that met the old spacing rule.
+     - high
+     - Receive side follows the 66:25 gearbox rule (asserted), and the
+       re-encoder has one cycle for the backlog.
+     - bench ``fcs_rs`` (five codewords at full rate)
+   * - R6
+     - A 64-cycle sweep of the program missed rules on blocks 10, 11 and 12 and
+       kept old rules past a swap.
+     - medium
+     - Per-lane fetch with a round-robin arbiter, flush at a swap, stated rule
+       spacing and swap distance.
+     - bench ``impair``
+   * - R7
+     - After an odd number of writes a clk_cfg reset made the core take a
+       transfer that was never sent, and a clk_ref reset made a false strobe.
+     - high
+     - No transfer is taken while either end is in reset, the last-seen toggle
+       follows the synchronizer, and the reset side is reloaded first.
+     - bench ``reset_core``, ``reset_cfg``, ``reset_ref``
+   * - R8
+     - A write to a parked lane was lost or hung the port, since the lane's copy
+       had no clock.
+     - high
+     - Lane settings are levels in the shared column, and the write is
+       acknowledged once that copy holds it.
+     - bench ``registers``
+   * - R9
+     - A swap at the frame strobe could meet a staging write on one macro.
+     - medium
+     - Staging writes while a swap is armed are refused, and a swap waits for a
+       cycle with no macro write.
+     - bench ``registers``
+   * - R10
+     - A frame strobe was lost while the shared gate was closed.
+     - medium
+     - An armed swap keeps the shared gate open, and the strobe is held as a
+       flag on the ungated branch.
+     - bench ``idle``
+   * - R11
+     - The clock skew budget was spent twice, and port registers stood 56 ps
+       from their mean.
+     - high
+     - Flops within 50 ps, macro clocks 25 ps early, all sinks within 80 ps,
+       port registers within 40 ps of their mean.
+     - clock measurement script and sign-off ``clocks`` (after the tree)
+   * - R12
+     - The re-encoder was budgeted about 60% low and overfilled the north band.
+     - high
+     - Re-encoder budgeted at 3,100 cells, engines at the north end, lane count
+       set at the first synthesis.
+     - first synthesis, counted by unit
+   * - R13
+     - West-edge pins lay over lane 0's macros.
+     - medium
+     - Lanes in pairs with macros back to back, so both die edges border logic.
+     - floorplan check in CI (pin sides, keep-outs)
+   * - R14
+     - Lane strips of 24.5 um left 11.6 um rows beside the macro halos, with no
+       taps.
+     - medium
+     - 15 um strips with 2 um halos.
+     - sign-off early run (tap rule) and the floorplan check
+   * - C1
+     - A lane parked during a swap kept two rules of the old program and
+       fetched an old index from the new bank.
+     - high
+     - Every wake clears both rule registers and restarts the chain at its
+       head in the active bank. Rule fetches finish before the gate closes.
+     - bench ``park``
+   * - C2
+     - A staging write after arming a swap waited for a strobe that a clk_ref
+       reset never sent, and the port hung.
+     - high
+     - Such a write is acknowledged at once, discarded and flagged in
+       ``STATUS``, and ``COMMAND`` can disarm.
+     - bench ``registers``
+   * - C3
+     - Two rule slots could not run three repeating rules of 100 counts each.
+     - medium
+     - The count became a count of passes over the lane's chain, and a rule
+       is consumed by each hit, so the chain repeats.
+     - bench ``impair``
+   * - C4
+     - A step inside an eCPRI frame sent a shortened frame with a valid FCS.
+     - high
+     - A frame cut or joined by a step ends with a complemented FCS.
+     - bench ``step``
+   * - C5
+     - After a wake at a delay of 200 the delay line sent 200 stale blocks with
+       their old tags.
+     - high
+     - Blocks written since the wake are counted, and reads beyond that count
+       leave as ``FILL``.
+     - bench ``park``
+   * - C6
+     - A clk_core reset of 4 cycles was missed by clk_cfg, so settings were not
+       reloaded and the handshake stuck.
+     - high
+     - Each domain's reset is held as a level until the others acknowledge
+       it, and only then are settings reloaded and transfers restarted.
+     - bench ``reset_core`` (short reset)

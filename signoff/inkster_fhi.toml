@@ -1,0 +1,28 @@
+# ===========================================================================
+# inkster_fhi.toml: sign-off configuration of the block
+# ===========================================================================
+include = "signoff/inkster_fhi.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/inkster_fhi.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
+
+# Macro models with overwrite semantics and held read data
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
