@@ -309,9 +309,11 @@ unlocked or unsynced are sent as they are and do not enter the computation.
 3.10 Latency and throughput
 ---------------------------
 
-At zero delay (blocks 0, bits 0) a block leaves on ``tx_valid`` at most 16
-cycles after the cycle in which ``rx_valid`` sampled the word holding bit 0
-of its sync header, at every lock offset. Each lane sustains the full rate of
+At zero delay (blocks 0, bits 0) and full rate a block leaves on ``tx_valid``
+at most 16 cycles after the cycle in which ``rx_valid`` sampled the word
+holding bit 0 of its sync header, at every lock offset. At lower rates the
+block waits for the word that completes it, and the bound grows by the extra
+gap. Each lane sustains the full rate of
 25 words in every 66 cycles without dropping a word.
 
 4 Parking and waking
