@@ -4,7 +4,7 @@
 `timescale 1ns/1ps
 module xprop_tb;
 
-  localparam int NUM_LANES = 8;
+  localparam int NUM_LANES = 6;
 
   logic                    clk_core = 1'b0;
   logic                    clk_ref  = 1'b0;
