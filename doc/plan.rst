@@ -350,6 +350,133 @@ synchronizer in its own domain. Every other flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. The reset synchronizers
 stay out of the scan chains.
 
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The die is a rectangle twice as wide as it is high. The core is sized at the
+first floorplan so that the standard cells, counted at the area of their scan
+twins, and the macros take 54% of it. Its height is rounded up to a pair of
+rows (0.54 um), and the die adds 0.54 um below and above the core and 1.08 um
+beside it, so that die and core both keep the 2:1 outline. The figures from
+the floorplan stage of the six-lane netlist (71,887 cells) are given in the
+following table.
+
+==================================  ====================
+Figure                              Value
+==================================  ====================
+Cells after the scan swap           11,106.8 um2
+Macros (12 x 375.1, 2 x 1,556.1)    7,612.9 um2
+Core needed at 54%                  34,666 um2
+Core                                263.52 x 131.76 um
+Die                                 265.68 x 132.84 um
+Utilization at the first floorplan  53.9%
+==================================  ====================
+
+The same rule gives a core of 297.00 x 148.50 um for eight lanes (95,216
+cells, 14,690.9 um2 of cells and 9,113.2 um2 of macros).
+
+6.2 Lane columns
+----------------
+
+Half of the lanes stand west of the shared column and half east, in pairs
+counted from the die edges. With six lanes, lanes 2 and 3 stand alone beside
+the shared column. An even lane's logic strip is west of its two 256x34
+macros, which face west (R0). An odd lane's strip is east of its macros,
+which face east (MY), so the macros of a pair stand back to back and both die
+edges border logic strips. The two macros of a lane are stacked, ``u_ram_lo``
+below ``u_ram_hi`` (84 um), in the middle of the core height. This leaves
+south and north bands of about 24 um for the receive side and the transmit
+side.
+
+The core width is shared out as the following table shows, and each strip
+takes an equal part of what is left.
+
+==========================  =====  ============
+Item                        Count  Width (um)
+==========================  =====  ============
+Shared column               1      62.25
+Macro column                6      8.93 each
+Macro halo                  8      2.00 each
+Channel between regions     4      2.00 each
+Logic strip                 6      20.62 each
+==========================  =====  ============
+
+Every row beside a macro must be at least 14 um long, since shorter rows get
+no tap. Where a lone lane's macros border the shared column, the column
+widens to 33.25 + 2 x (2 + 14 + 0.5 - 2) = 62.25 um. The rows between those
+macros and the program banks, channel included, then reach 14 um with 0.5 um
+for snapping. With eight lanes the column is 45 um and the strips are
+19.57 um.
+
+6.3 Shared column
+-----------------
+
+The two 64x256 banks are stacked against the north edge in the middle of the
+column, with their pins facing east (MY). The regional gates stand in one
+row six rows above the south edge of the core, below the ``clk_core`` pin, in
+lane order with the shared gate in the middle. Each gate's enable register
+stands in the rows above it, and the registered reset copies above those.
+These cells are fixed before placement. The other shared units are placed
+freely in the column.
+
+6.4 Pins
+--------
+
+The pins are placed by script from their names, as the following table
+shows.
+
+=====================================  ==========  ===============================================
+Pins                                   Edge        Placement
+=====================================  ==========  ===============================================
+rx_data, rx_valid                      south (M5)  lane order west to east, each lane's 67 pins
+                                                   spread over its span in bit order
+tx_data, tx_valid, tx_phase            north (M5)  likewise, 73 pins a lane
+clk_core                               south (M5)  middle of the edge
+rst_*_n, clk_cfg, cfg_*, clk_ref,      west (M4)   in that order from south to north, spread over
+ref_sync, scan_*                                   the middle 80% of the core height
+=====================================  ==========  ===============================================
+
+6.5 Placement regions
+---------------------
+
+Each lane has a region that spans its strip and its macros over the full
+core height, with 2 um channels to its neighbours. Inverters that synthesis
+leaves between the units of one lane join that lane's region. Buffers that
+placement and repair add join the region they stand in or border before each
+legalization.
+
+6.6 Power grid
+--------------
+
+The grid layers are given in the following table. The macros' M4 supply
+stripes join the M5 straps that cross them. M6 and M7 are joined with a cut
+pitch of 0.34 x 0.08 um, because the default via arrays break the V6 spacing
+rule. Signals route on M2 to M7.
+
+=====  ==========  =========  ==========  =========  ==============================
+Layer  Direction   Width um   Spacing um  Pitch um   Use
+=====  ==========  =========  ==========  =========  ==============================
+M1/M2  horizontal  0.018      -           row        rails
+M5     vertical    0.12       0.072       5.4        straps over cells and macros
+M6     horizontal  0.288      0.096       10.8       straps
+M7     vertical    0.544      0.544       21.6       straps, the block's supply pins
+=====  ==========  =========  ==========  =========  ==============================
+
+6.7 Scan chains
+---------------
+
+Flops are swapped to SDFHx1 after the floorplan. They are stitched after a
+first global placement, in 5 um bands walked west to east and back. Chain k
+holds lane k. The chains after the last lane, up to chain 9, share the other
+``clk_core`` flops, chain 10 holds the ``clk_cfg`` flops and chain 11 the
+``clk_ref`` flops. A synchronizer's first stage is always followed by its own
+second stage, and the reset synchronizers stay out of the chains. With six
+lanes, chains 0 to 5 hold 1,979 flops each, chains 6 to 9 hold 230 or 231,
+chain 10 holds 536 and chain 11 holds 80.
+
 7 Timing budgets
 ================
 
