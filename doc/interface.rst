@@ -209,8 +209,13 @@ can repeat blocks (larger delay) or drop them (smaller delay). Its effect on
 bits follows from the word formula of section 3.5: a larger shift repeats bits
 of block_(k−1) and a smaller one drops bits.
 
-The first block after a step keeps the position that it was given on receipt.
-On eCPRI lanes positions are unsynced from a step until the next start block.
+The first block after a step keeps the position that it was given on receipt,
+provided the stream sent was synced when the step landed. A step that lands
+while the stream sent is unsynced (``FILL`` after a wake, or before the first
+hyperframe start) leaves positions unsynced until the next start block, whose
+hyperframe count Z (CPRI) or codeword count (RS-FEC) is then 0. On eCPRI lanes
+positions are unsynced from every step until the next start block, whose frame
+count is then 0.
 
 An eCPRI frame that is in progress when a step lands (a start block was sent
 and its terminate block was not) ends with the complement of its recomputed
@@ -254,10 +259,10 @@ The chain restarts at its head on a bank swap, on a wake, when
 
 Rules are fetched from the program store ahead of their use. The rule after
 the current one is ready when the current rule hits, and the one after that
-arrives within 16 cycles of that hit. So two consecutive rules may hit
-consecutive blocks, but rule j + 2 must hit at least 8 blocks after rule j.
-After a swap or restart the head rule is ready within 24 cycles, and its
-successor within 40.
+is fetched only when the index of the rule before it is known. So two
+consecutive rules may hit consecutive blocks, but rule j + 2 must hit at least
+10 blocks after rule j. After a swap or restart the head rule is ready within
+24 cycles, and its successor within 40.
 
 Rules must be ordered so that each rule hits later in the stream than the one
 before it. The mask must compare at least one position bit for a rule to be
