@@ -350,6 +350,67 @@ synchronizer in its own domain. Every other flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. The reset synchronizers
 stay out of the scan chains.
 
+5.5 Trunk and trees as built
+----------------------------
+
+The ``clk_core`` pin drives a root buffer (BUFx16f) placed 1 um inside the
+south edge of the core. Four pre-gate buffers (BUFx12f) each drive a run of
+neighbouring regional gates, which stand in one row at a pitch of 1.8 um in
+the west-to-east order of their regions. Each enable register stands two
+rows below its own gate and reaches the ENA pin through the inverter that
+its QN output needs. Every clock cell is LVT.
+
+Each gate output drives one BUFx16f trunk buffer beside the gate. A trunk
+runs along the bank row to its region's column and then north to the
+middle of the region's registers. Every trunk, that of the ungated branch
+included, holds the same cells: the trunk buffer, one repeater at half the
+route, and the root buffer of the regional tree at its end. The longest
+route (176 um) sets the segment count, with segments of at most 110 um.
+The trunk nets carry a rule of double width and spacing and are routed on
+M5 and M6 by the clock layer range of the router.
+
+Each region's tree is built from the end of its trunk alone, with leaf
+clusters of at most 30 registers within 40 um. Near regions and regions
+with shallower trees are then padded in front of their tree's root buffer
+until the middle of their register arrivals lies within 3 ps of the latest
+region. Macro clock pins are kept out of the tree. Each hangs on the net
+into its region's tree through a chain of three to five buffers, the last
+ones beside the pin, sized for a lead of 25 ps on the mean of the region's
+registers at SS. At FF the lead is 13 to 20 ps, and hold into the macros
+at FF is left to timing repair.
+
+The latencies as built are given in the following table. They come from
+the clock report at SS and FF on the clock stage's database of the
+six-lane placement after timing repair, with wires estimated from the
+placement, so routed and extracted figures will differ.
+
+=======  =========  ======  ========  ========  =========  ==========  ========  ====
+Region   Registers  Macros  Min, SS   Max, SS   Mean, SS   Macros, SS  Mean, FF  Pads
+=======  =========  ======  ========  ========  =========  ==========  ========  ====
+lane0    1,979      2       321.0 ps  323.4 ps  322.0 ps   297.4 ps    199.3 ps  1
+lane1    1,979      2       310.8 ps  314.0 ps  312.0 ps   286.8 ps    188.5 ps  1
+lane2    1,979      2       316.7 ps  321.2 ps  318.4 ps   293.4 ps    191.9 ps  2
+lane3    1,979      2       318.0 ps  321.7 ps  319.7 ps   294.9 ps    192.1 ps  2
+lane4    1,979      2       310.3 ps  315.3 ps  312.1 ps   287.1 ps    189.3 ps  1
+lane5    1,979      2       315.5 ps  320.3 ps  317.3 ps   292.5 ps    196.2 ps  1
+shared   906        2       307.1 ps  323.2 ps  313.1 ps   287.7 ps    191.0 ps  1
+ungated  28         0       317.6 ps  318.0 ps  317.8 ps   (none)      191.2 ps  6
+=======  =========  ======  ========  ========  =========  ==========  ========  ====
+
+The same run is compared with the targets in the following table.
+
+=====================================  ============  ============  ===============
+Figure                                 SS            FF            Target
+=====================================  ============  ============  ===============
+insertion, every register and macro    323.4 ps      201.5 ps      350 ps
+registers, die-wide                    16.3 ps       18.9 ps       50 ps
+all sinks                              36.9 ps       32.1 ps       80 ps
+macro lead on own region               24.2-25.7 ps  13.0-20.2 ps  25 ps +- 5 (SS)
+regional gate outputs                  2.0 ps        1.1 ps        30 ps
+port registers from the mean           6.8 ps        8.3 ps        40 ps
+gate enable setup slack, worst         476.1 ps      (none)        0 ps
+=====================================  ============  ============  ===============
+
 6 Floorplan
 ===========
 
