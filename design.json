@@ -67,6 +67,8 @@
     "files": [
       "sim/fakeram7_256x34.sv",
       "sim/fakeram7_64x256.sv",
+      "model/fhi_model.sv",
+      "tb/fhi_stimulus.sv",
       "tb/inkster_fhi_tb.sv"
     ],
     "inc": [],
@@ -74,7 +76,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=lock",
+      "+test=steps",
+      "+test=impair",
+      "+test=fcs",
+      "+test=rsfec",
+      "+test=collide",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_ref"
     ]
   },
   "spec": "doc/interface.rst",

@@ -199,7 +199,7 @@ boundary of the stream sent under the old setting:
 * CPRI: after the last block of a basic frame (W = ``bf_blocks`` − 1), or after
   any block while positions are unsynced.
 * RS-FEC: after the block with index 79, or after any block while unsynced.
-* eCPRI: after the next block sent.
+* eCPRI: at once, so the next block sent is the first block of the step.
 
 The first block sent after the boundary is block n − D_new, where n is its
 taken index. It carries the new shift and phase, and ``tx_phase`` changes in
