@@ -446,6 +446,9 @@ armed                                         ``STATUS.rejected`` is set. ``COMM
 Commit write, then swap now                   The port orders them. The commit is in the
                                               bank before the swap.
 Swap now while armed                          One swap, at once. The armed state ends.
+Several ``COMMAND`` bits in one write         Swap now wins over arm and ends the armed
+                                              state. Disarm wins over arm. Clear of the
+                                              rejected flag acts beside either.
 Arm while armed, disarm while not armed       No effect.
 Frame strobe while armed, with a commit       The swap waits for the cycle after the macro
 in its macro write cycle                      write. The commit was acknowledged before the
@@ -492,6 +495,11 @@ Reset            Outcome
                  ``TB_LOAD`` write is not acknowledged until the reload is done. The reset makes
                  no frame strobe.
 ===============  ==============================================================================
+
+The register port's first acknowledge after power-up comes about 3.7 us after
+the last reset is released, and a reload after a clk_core reset takes about
+1,800 clk_core cycles. A frame strobe made in the last 2 clk_ref cycles before
+a clk_ref reset is lost with it.
 
 A reset never invents or replays a transfer between domains: after any reset,
 however short, the domains resume with every earlier transfer taken exactly
