@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. README.rst: table of layout runs
+.. ===========================================================================
+
+=====================
+Inkster-FHI runs
+=====================
+
+Each run that decided something is listed in the following table, with the
+stage it reached and its figures at that stage. Slacks are at SS with 5%
+derates, ideal clocks before the clock stage and estimated wires before
+routing. A dash marks a figure that the stage does not give.
+
+==========================  ===========  ========  ========  ========  ========  =====  ================
+Run                         Stage        WNS ps    TNS ps    Hold ps   Overflow  DRC    Area
+==========================  ===========  ========  ========  ========  ========  =====  ================
+first synthesis             synthesis    -         -         -         -         -      71,887 cells
+first placement             placement    -51.3     -134.4    +34.3     -         -      19,702 um2, 56%
+placement after fixes       placement    +25.8     0         +16.7     0         -      19,698 um2, 57%
+final RTL placement         placement    -14.9     -30.4     +30.7     -         -      19,724 um2, 56%
+final RTL clock stage       clock tree   +39.5     0         +10.0     -         -      -
+==========================  ===========  ========  ========  ========  ========  =====  ================
+
+The records beside this table give the cause and fix of each change.
