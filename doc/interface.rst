@@ -187,7 +187,7 @@ Blocks are sent at their applied shift S (bits). The k-th sent word is bits
 S is the shift applied with block_k, and block_(−1) is ``FILL``. At S = 0 each
 word is one block. A word leaves with ``tx_valid`` high, and ``tx_phase`` shows
 the phase applied with that word's block. ``tx_phase`` holds its value between
-words.
+words, and ``tx_data`` is not defined while ``tx_valid`` is low.
 
 3.6 Delay steps
 ---------------
