@@ -4,10 +4,15 @@
 include = "signoff/inkster_fhi.limits.toml"
 design  = "design.json"
 
+# A finished layout can be judged from a copy with -D synth=... -D layout=...
+[vars]
+synth  = "build/synth"
+layout = "build/flow"
+
 [files]
-synth = "build/synth/inkster_fhi.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$synth/inkster_fhi.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # Macro models with overwrite semantics and held read data
 [[macro]]
@@ -17,6 +22,13 @@ model = ["sim/fakeram7_256x34.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
 
 # Modes
 [[mode]]
@@ -44,3 +56,60 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_shared.u_cdc.request_toggle", "u_shared.u_cdc.reply_toggle",
+          "u_shared.u_cdc.load_toggle", "u_shared.u_cdc.load_reply_toggle",
+          "u_shared.u_cdc.strobe_toggle",
+          "u_shared.u_cdc.cfg_core_flag", "u_shared.u_cdc.cfg_core_echo",
+          "u_shared.u_cdc.core_cfg_flag", "u_shared.u_cdc.core_cfg_echo",
+          "u_shared.u_cdc.cfg_ref_flag", "u_shared.u_cdc.cfg_ref_echo",
+          "u_shared.u_cdc.ref_cfg_flag", "u_shared.u_cdc.ref_cfg_echo",
+          "u_shared.u_cdc.ref_core_flag", "u_shared.u_cdc.ref_core_echo"]
+reason = "request, reply, load and strobe toggles, and each domain's reset flag and its echo, through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_shared.u_cdc.request_bus"]
+to     = ["u_shared.u_cdc.request_address", "u_shared.u_cdc.request_data", "u_shared.u_cdc.request_index", "u_shared.u_cdc.request_write"]
+reason = "register access held by clk_cfg until acknowledged, taken in clk_core once the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_shared.u_settings.reply_data"]
+to     = ["u_shared.u_cdc.core_reply_data"]
+reason = "read data held by clk_core until the next request, taken in clk_cfg once the synchronized reply toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_shared.u_cdc.load_bus"]
+to     = ["u_shared.u_cdc.load_capture_write", "u_shared.u_cdc.load_data"]
+reason = "timebase load value held by clk_cfg until acknowledged, taken in clk_ref once the synchronized load toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_shared.u_timebase.load_value"]
+to     = ["u_shared.u_cdc.ref_reply_data"]
+reason = "clk_ref copy of the load value, held while the load reply toggle crosses, taken in clk_cfg once it changes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_shared.u_cdc.u_reset_core.stage1", "u_shared.u_cdc.u_reset_core.stage2"]
+reason = "asynchronous assert, release through two stages in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ref_n"]
+to     = ["u_shared.u_cdc.u_reset_ref.stage1", "u_shared.u_cdc.u_reset_ref.stage2"]
+reason = "asynchronous assert, release through two stages in clk_ref"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+to     = ["u_shared.u_cdc.u_reset_cfg.stage1", "u_shared.u_cdc.u_reset_cfg.stage2"]
+reason = "asynchronous assert, release through two stages in clk_cfg"
