@@ -535,7 +535,7 @@ holds lane k. The chains after the last lane, up to chain 9, share the other
 ``clk_core`` flops, chain 10 holds the ``clk_cfg`` flops and chain 11 the
 ``clk_ref`` flops. A synchronizer's first stage is always followed by its own
 second stage, and the reset synchronizers stay out of the chains. With six
-lanes, chains 0 to 5 hold 1,979 flops each, chains 6 to 9 hold 230 or 231,
+lanes, chains 0 to 5 hold 1,979 flops each, chains 6 to 9 hold 233,
 chain 10 holds 536 and chain 11 holds 80.
 
 7 Timing budgets
