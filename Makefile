@@ -86,6 +86,154 @@ image: $(FLOW_DIR)/place.png
 $(FLOW_DIR)/place.png: $(PLACE_ODB) flow/image.tcl
 	IMAGE_DEF=$(FLOW_DIR)/2_place.def IMAGE_PNG=$@ $(DRAW_IMAGE) > $(FLOW_DIR)/image.log 2>&1
 
+# ---------------------------------------------------------------------------
+# Clock tree, routing and final database
+# ---------------------------------------------------------------------------
+.PHONY: cts route finish gds views eco signoff
+
+CTS_TREE_ODB := $(FLOW_DIR)/3_1_cts_tree.odb
+CTS_ODB      := $(FLOW_DIR)/3_cts.odb
+ROUTE_ODB    := $(FLOW_DIR)/5_route.odb
+FINAL_ODB    := $(FLOW_DIR)/6_final.odb
+FINAL_GDS    := $(FLOW_DIR)/6_final.gds
+VIEWS_DIR    := build/views
+
+$(FLOW_DIR)/cts_tree.md5: $(PLACE_ODB) constraints/func.sdc flow/settings.tcl flow/cts_settings.tcl \
+    flow/cts_procs.tcl flow/regions.tcl flow/cts.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/cts.md5: $(CTS_TREE_ODB) constraints/func.sdc flow/settings.tcl flow/cts_settings.tcl \
+    flow/cts_procs.tcl flow/regions.tcl flow/cts_repair.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/route.md5: $(CTS_ODB) constraints/func.sdc flow/settings.tcl flow/cts_settings.tcl \
+    flow/regions.tcl flow/route.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/finish.md5: $(ROUTE_ODB) constraints/func.sdc flow/settings.tcl flow/cts_settings.tcl \
+    flow/finish.tcl FORCE
+	$(stamp)
+
+cts: $(CTS_ODB)
+
+$(CTS_TREE_ODB): $(FLOW_DIR)/cts_tree.md5
+	$(RUN_STAGE) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/3_1_cts_tree.log
+
+$(CTS_ODB): $(FLOW_DIR)/cts.md5
+	$(RUN_STAGE) flow/cts_repair.tcl 2>&1 | tee $(FLOW_DIR)/3_cts.log
+
+route: $(ROUTE_ODB)
+
+$(ROUTE_ODB): $(FLOW_DIR)/route.md5
+	$(RUN_ROUTE) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/5_route.log
+
+finish: $(FINAL_ODB)
+
+$(FINAL_ODB): $(FLOW_DIR)/finish.md5
+	$(RUN_STAGE) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/6_final.log
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+# Rounds run while the final timing of either mode at SS or FF still has a
+# violation, up to ECO_ROUNDS. The first reads the sign-off run's parasitics
+# if they are named, every other the finish stage's own, and the finish
+# stage then fills and writes the final database again.
+ECO_SPEF   ?= $(FLOW_DIR)/6_final.spef
+ECO_ROUNDS ?= 3
+
+# Exits with 0 on a violation, 1 when timing is met and 2 on a summary
+# that is missing or cannot be read
+TIMING_MISSED = awk 'BEGIN { split("ss ff ss_shift ff_shift", scene) } \
+  NF != 9 || $$1 != scene[NR] || $$2 != "setup_wns" || $$4 != "setup_tns" || $$6 != "hold_wns" || $$8 != "hold_tns" { bad = 1 } \
+  { for (i = 3; i <= 9; i += 2) if ($$i !~ /^-?[0-9]+[.][0-9]+$$/) bad = 1; else if ($$i + 0 < 0) missed = 1 } \
+  END { exit (bad || NR != 4) ? 2 : !missed }'
+
+eco: $(FINAL_ODB)
+	@spef=$(ECO_SPEF); \
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  status=0; $(TIMING_MISSED) $(FLOW_DIR)/6_final_timing.txt || status=$$?; \
+	  if [ $$status -eq 2 ]; then echo "eco: $(FLOW_DIR)/6_final_timing.txt is missing or unreadable"; exit 1; fi; \
+	  if [ $$status -eq 1 ]; then echo "eco: final timing has no violation"; exit 0; fi; \
+	  echo "eco: round $$round"; cat $(FLOW_DIR)/6_final_timing.txt; \
+	  ECO_SPEF=$$spef $(RUN_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/5_eco_$$round.log; \
+	  FINISH_INPUT=$(FLOW_DIR)/5_eco.odb $(RUN_STAGE) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/6_final_eco_$$round.log; \
+	  spef=$(FLOW_DIR)/6_final.spef; \
+	done; \
+	status=0; $(TIMING_MISSED) $(FLOW_DIR)/6_final_timing.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eco: timing still misses after $(ECO_ROUNDS) rounds"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# GDS and hand-off views
+# ---------------------------------------------------------------------------
+PYTHON   ?= $(or $(PYTHON_EXE),python3)
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Technology LEF first, then the cells and macros that the layout was made with
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(PLATFORM)/lef/fakeram7_256x34.lef \
+            $(PLATFORM)/lef/fakeram7_64x256.lef
+
+# The kit draws no layout of the fakeram macros, which stay black boxes
+GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(FLOW_DIR)/gds.md5: $(FINAL_ODB) scripts/gds_merge.py FORCE
+	$(stamp)
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FLOW_DIR)/gds.md5
+	$(PYTHON) scripts/gds_merge.py --def $(FLOW_DIR)/6_final.def --top inkster_fhi \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --out $@ 2>&1 | tee $(FLOW_DIR)/6_final_gds.log
+
+$(VIEWS_DIR)/views.md5: $(FINAL_ODB) $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc \
+    flow/settings.tcl flow/views.tcl flow/views_block.tcl FORCE
+	$(stamp)
+
+views: $(VIEWS_DIR)/views.done
+
+# Each corner's model is written in a session of its own, from constraints
+# without set_driving_cell, and each mode's SDC in another
+$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.md5
+	sed '/^set_driving_cell /d' constraints/func.sdc > $(VIEWS_DIR)/func_model.sdc
+	@if grep -q set_driving_cell $(VIEWS_DIR)/func_model.sdc; then \
+	  echo "views: set_driving_cell is left in $(VIEWS_DIR)/func_model.sdc"; exit 1; fi
+	for corner in ss ff; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/func_model.sdc \
+	    $(RUN_STAGE) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$corner.log; \
+	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_DIR=$(VIEWS_DIR) $(RUN_STAGE) flow/views_block.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$mode.log; \
+	done
+	cp $(FINAL_GDS) $(VIEWS_DIR)/inkster_fhi.gds
+	cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/inkster_fhi.v
+	ls -l $(VIEWS_DIR)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Every stage from the RTL to the GDS, the ECO while timing misses, the
+# sign-off command in full and then the project's own checks. An ECO that
+# leaves a violation, the verdict and the checks all count, and each of
+# them runs whatever the others gave. The sign-off command stands on a line
+# of its own, without $(MAKE), so that make -n only prints it.
+SIGNOFF_CHECKS := check-floorplan scan-sim idle-power
+SIGNOFF_FAILED := build/signoff.failed
+
+signoff:
+	$(MAKE) --no-print-directory finish
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory gds views
+	signoff run signoff/inkster_fhi.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the ECO, the sign-off verdict or a check failed"; exit 1; fi
+
 # Through global placement, which ends with the constraint, macro and
 # supply checks
 ci-flow: $(GPL_ODB)
@@ -127,7 +275,7 @@ early: $(GPL_ODB)
 	signoff run signoff/inkster_fhi.toml --early $(FLOW_DIR)/2_1_global_place.def
 
 signoff-ci:
-	signoff run signoff/inkster_fhi.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/inkster_fhi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Four-state run of the RTL: no control output is unknown after reset
 XPROP_FILES := $(RTL) sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv sim/ICGx4_ASAP7_75t_R.sv tests/xprop_tb.sv
@@ -146,6 +294,85 @@ xprop-bad:
 	@grep "XPROP FAIL" build/xprop/xprop_bad.log
 	@echo "the four-state check failed the run without reset as expected"
 
+# ---------------------------------------------------------------------------
+# Scan shift simulation
+# ---------------------------------------------------------------------------
+.PHONY: scan-netlist scan-sim scan-sim-bad
+
+SCAN_DIR := build/scan
+SCAN_DEF ?= $(FLOW_DIR)/6_final.def
+
+# Standard cells of every Vt flavour, at SS like synthesis
+CELL_LIBS := $(foreach vt,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*))
+
+SCAN_MODELS := sim/ICGx4_ASAP7_75t_R.sv sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv
+
+# Shift through the chains of netlist $(1), with the files in folder $(2)
+SCAN_SHIFT   = SCAN_SIMULATE='$(SIMULATE_GATES) $(SCAN_DIR)/cells.v $(SCAN_MODELS) scripts/scan_sim_tb.sv --top scan_sim_tb' \
+               python3 scripts/scan_sim.py $(1) $(2) --cells $(SCAN_DIR)/cells.v --models $(SCAN_MODELS)
+
+scan-netlist:
+	@mkdir -p $(SCAN_DIR)
+	NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$(SCAN_DIR)/inkster_fhi.v \
+	  $(RUN_CHECK) scripts/scan_sim_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1
+	$(call CELL_MODELS,$(CELL_LIBS),$(SCAN_DIR)/cells.v) > $(SCAN_DIR)/cells.log 2>&1
+
+scan-sim: scan-netlist
+	$(call SCAN_SHIFT,$(SCAN_DIR)/inkster_fhi.v,$(SCAN_DIR)/shift) 2>&1 | tee $(SCAN_DIR)/scan_sim.log
+
+# A register skipped in chain 3 must fail the chain checks, and a closed
+# clock gate in front of chain 3 must fail that chain's shift
+scan-sim-bad: scan-netlist
+	python3 tests/cases/scan_chain_cases.py $(SCAN_DIR)/inkster_fhi.v $(SCAN_DIR)/cases \
+	  --cells $(SCAN_DIR)/cells.v --models $(SCAN_MODELS)
+	@for case in register_skipped gate_closed; do \
+	  status=0; $(call SCAN_SHIFT,$(SCAN_DIR)/cases/$$case.v,$(SCAN_DIR)/cases/$$case) \
+	    > $(SCAN_DIR)/cases/$$case.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "scan_sim ended with $$status on $$case.v"; exit 1; fi; \
+	  grep '^ *3 .*FAIL\|^FAIL' $(SCAN_DIR)/cases/$$case.log; \
+	done
+	@grep -q '^ *3 .*FAIL .*feeds 2 scan inputs' $(SCAN_DIR)/cases/register_skipped.log
+	@grep -q '^FAIL  scan registers in no chain: 1 ' $(SCAN_DIR)/cases/register_skipped.log
+	@grep -q '^ *3 .*FAIL  cycle ' $(SCAN_DIR)/cases/gate_closed.log
+	@test $$(grep -c ' PASS$$' $(SCAN_DIR)/cases/gate_closed.log) -eq 11
+	@echo "scan_sim failed both bad cases as expected"
+
+# ---------------------------------------------------------------------------
+# Idle power ratio
+# ---------------------------------------------------------------------------
+.PHONY: power-models idle-power idle-power-bad
+
+POWER_DIR := build/power
+POWER_DEF ?= $(FLOW_DIR)/6_final.def
+
+POWER_FILES := $(POWER_DIR)/cells.v sim/ICGx4_ASAP7_75t_R.sv sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv \
+               model/fhi_model.sv tb/fhi_stimulus.sv tb/inkster_fhi_tb.sv scripts/idle_power_top.sv
+
+# Workload and idle runs on the netlist of DEF $(1), with the files in folder $(2)
+IDLE_POWER = POWER_NETLIST='$(RUN_CHECK) scripts/idle_power_netlist.tcl' \
+             POWER_SIMULATE='$(SIMULATE_GATES) $(POWER_FILES) --top idle_power_top' \
+             POWER_ACTIVITY='$(ACTIVITY_OPTIONS)' \
+             POWER_REPORT='$(RUN_CHECK) scripts/idle_power.tcl' \
+             python3 scripts/idle_power.py $(1) $(2)
+
+power-models:
+	@mkdir -p $(POWER_DIR)
+	$(call CELL_MODELS,$(CELL_LIBS),$(POWER_DIR)/cells.v) > $(POWER_DIR)/cells.log 2>&1
+
+idle-power: power-models
+	$(call IDLE_POWER,$(POWER_DEF),$(POWER_DIR)/runs) 2>&1 | tee $(POWER_DIR)/idle_power.log
+
+# The same layout with every lane gate held open must miss the limit
+idle-power-bad: power-models
+	@mkdir -p $(POWER_DIR)/cases
+	CASE_IN=$(POWER_DEF) CASE_OUT=$(POWER_DIR)/cases/gates_open.def \
+	  $(RUN_CHECK) tests/cases/idle_power_gates_open.tcl > $(POWER_DIR)/cases/gates_open_def.log 2>&1
+	@status=0; $(call IDLE_POWER,$(POWER_DIR)/cases/gates_open.def,$(POWER_DIR)/cases/gates_open) \
+	  > $(POWER_DIR)/cases/gates_open.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "idle_power ended with $$status with the lane gates open"; exit 1; fi
+	@grep '^IDLE POWER FAIL  idle is' $(POWER_DIR)/cases/gates_open.log
+	@echo "idle_power failed the bad case as expected"
+
 # Every CI step runs, and the summary line counts them
 CI_STEPS := signoff-ci ci-flow ci-flow-bad equivalence early check-floorplan check-floorplan-bad xprop xprop-bad
 
@@ -158,3 +385,22 @@ clean-flow:
 	  $(FLOW_DIR)/*.md5 $(FLOW_DIR)/place.png $(FLOW_DIR)/*check*.log
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Clock and gating targets
+# ---------------------------------------------------------------------------
+CLOCK_CHECK_DB ?= $(FINAL_ODB)
+
+.PHONY: clock-report gated-share slvt-share
+
+clock-report:
+	CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_CORNER=ss $(RUN_STAGE) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/clock_report_ss.log
+	CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_CORNER=ff $(RUN_STAGE) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/clock_report_ff.log
+
+gated-share:
+	GATED_INPUT=$(CLOCK_CHECK_DB) $(RUN_STAGE) scripts/gated_share.tcl 2>&1 | tee $(FLOW_DIR)/gated_share.log
+
+slvt-share:
+	SLVT_DB=$(FLOW_DIR)/6_final.def $(RUN_CHECK) scripts/slvt_share.tcl 2>&1 | tee $(FLOW_DIR)/slvt_share.log
+
+include tests/cases/clock_cases.mk

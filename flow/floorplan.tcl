@@ -114,7 +114,8 @@ if {$half % 2} {
 
 # Every group has two halos, its lanes' macros and strips, and a channel
 set fixed_w [expr {$shared_width + [llength $west_groups] * 2 * $macro_halo + [llength $east_groups] * 2 * $macro_halo
-                   + $lane_count * $ram_w + ([llength $groups] - 1) * $lane_channel}]
+                   + $lane_count * $ram_w + ([llength $groups] - 1) * $lane_channel
+                   + ($lane_count - [llength $west_groups] - [llength $east_groups]) * $macro_gap}]
 set strip [expr {($core_w - $fixed_w) / $lane_count}]
 if {$strip < $min_strip} {
   error [format "lane strips of %.2f um are shorter than the %.1f um that taps need" $strip $min_strip]
@@ -129,7 +130,7 @@ set core_y0  $core_margin_y
 set core_x1  [expr {$core_x0 + $core_w}]
 set core_y1  [expr {$core_y0 + $core_h}]
 set m4_pitch 0.048
-set stack_y  [expr {round(($core_y0 + ($core_h - 2 * $ram_h) / 2) / $m4_pitch) * $m4_pitch}]
+set stack_y  [expr {round(($core_y0 + ($core_h - 2 * $ram_h - $stack_gap) / 2) / $m4_pitch) * $m4_pitch}]
 
 set lane_span [dict create]
 set x         $core_x0
@@ -139,7 +140,7 @@ foreach group $groups {
     set x [expr {$x + $shared_width + $lane_channel}]
     continue
   }
-  set group_w [expr {[llength $group] * ($strip + $ram_w) + 2 * $macro_halo}]
+  set group_w [expr {[llength $group] * ($strip + $ram_w) + 2 * $macro_halo + ([llength $group] - 1) * $macro_gap}]
   set macro_x [expr {$x + $macro_halo}]
   foreach lane $group {
     if {$lane % 2 == 0} {
@@ -149,7 +150,7 @@ foreach group $groups {
   set macro_x [expr {$core_x0 + round(($macro_x - $core_x0) / $site_width) * $site_width}]
 
   # Lane spans meet at the back of the macros, less half a channel each
-  set back [expr {$macro_x + $ram_w}]
+  set back [expr {$macro_x + $ram_w + $macro_gap / 2}]
   foreach lane $group {
     if {[llength $group] == 1} {
       dict set lane_span $lane [list $x [expr {$x + $group_w}]]
@@ -168,10 +169,10 @@ foreach group $groups {
     foreach inst [dict get $lane_macros $lane] {
       set level [expr {[string match *u_ram_hi* [$inst getName]] ? 1 : 0}]
       $inst setOrient $orient
-      $inst setLocation [expr {round($macro_x * $dbu)}] [expr {round(($stack_y + $level * $ram_h) * $dbu)}]
+      $inst setLocation [expr {round($macro_x * $dbu)}] [expr {round(($stack_y + $level * ($ram_h + $stack_gap)) * $dbu)}]
       $inst setPlacementStatus FIRM
     }
-    set macro_x [expr {$core_x0 + ceil(($macro_x + $ram_w - $core_x0) / $site_width) * $site_width}]
+    set macro_x [expr {$core_x0 + ceil(($macro_x + $ram_w + $macro_gap - $core_x0) / $site_width) * $site_width}]
   }
   set x [expr {$x + $group_w + $lane_channel}]
 }
@@ -188,12 +189,12 @@ foreach inst [$block getInsts] {
   }
 }
 set bank_x [expr {$core_x0 + round(($shared_x0 + ($shared_width - $bank_w) / 2 - $core_x0) / $site_width) * $site_width}]
-set bank_y [expr {floor(($core_y1 - [llength $banks] * $bank_h) / $m4_pitch) * $m4_pitch}]
+set bank_y [expr {floor(($core_y1 - [llength $banks] * $bank_h - ([llength $banks] - 1) * $stack_gap) / $m4_pitch) * $m4_pitch}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks] {
   $inst setOrient MY
   $inst setLocation [expr {round($bank_x * $dbu)}] [expr {round($bank_y * $dbu)}]
   $inst setPlacementStatus FIRM
-  set bank_y [expr {$bank_y + $bank_h}]
+  set bank_y [expr {$bank_y + $bank_h + $stack_gap}]
 }
 
 # ---------------------------------------------------------------------------

@@ -83,6 +83,10 @@ set min_strip        14.0
 
 # Keep-out around every macro, also the row cut for taps
 set macro_halo       2.0
+# Macros that meet back to back or stacked break M4 corner spacing between
+# their obstructions, so they stand a little apart
+set macro_gap        0.54
+set stack_gap        0.48
 
 # ---------------------------------------------------------------------------
 # Pins
