@@ -386,12 +386,17 @@ clean-flow:
 
 FORCE:
 
+# Small picture of the final layout for the README (generated, committed)
+picture: $(FINAL_ODB) flow/image.tcl
+	IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_PNG=doc/layout.png IMAGE_RESOLUTION=0.4 \
+	  $(DRAW_IMAGE) > $(FLOW_DIR)/picture.log 2>&1
+
 # ---------------------------------------------------------------------------
 # Clock and gating targets
 # ---------------------------------------------------------------------------
 CLOCK_CHECK_DB ?= $(FINAL_ODB)
 
-.PHONY: clock-report gated-share slvt-share
+.PHONY: clock-report gated-share slvt-share picture
 
 clock-report:
 	CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_CORNER=ss $(RUN_STAGE) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/clock_report_ss.log
