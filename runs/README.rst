@@ -19,6 +19,9 @@ first placement             placement    -51.3     -134.4    +34.3     -        
 placement after fixes       placement    +25.8     0         +16.7     0         -      19,698 um2, 57%
 final RTL placement         placement    -14.9     -30.4     +30.7     -         -      19,724 um2, 56%
 final RTL clock stage       clock tree   +39.5     0         +10.0     -         -      -
+macros abutting             route        -         -         -         0         21     -
+lane macros apart           route        +14.2     0         +11.2     0         4      -
+lane and bank macros apart  finish       +31.1     0         +10.5     0         0      -
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
 The records beside this table give the cause and fix of each change.
