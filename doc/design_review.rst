@@ -38,13 +38,13 @@ second reading of the plan against the requirements. No requirement was eased.
      - high
      - The first block after a step carries its shift, phase and position, and
        each stage switches when it arrives.
-     - bench ``step``
+     - bench ``steps``
    * - R3
      - With the shifter ahead of impairment and FCS, a 3-bit shift split FCS
        bytes and a 65-bit shift split a sync header.
      - high
      - Shifter placed just before the transmit register.
-     - bench ``fcs_rs`` (shifts 0, 1, 33, 65)
+     - bench ``fcs`` (shifts 0, 1, 33, 65) and ``workload``
    * - R4
      - Frames and FCS decoded on scrambled bytes, and a one-bit corruption
        reached the far end as three.
@@ -58,7 +58,7 @@ second reading of the plan against the requirements. No requirement was eased.
      - high
      - Receive side follows the 66:25 gearbox rule (asserted), and the
        re-encoder has one cycle for the backlog.
-     - bench ``fcs_rs`` (five codewords at full rate)
+     - bench ``rsfec`` (six lanes at full rate, gearbox rule asserted)
    * - R6
      - A 64-cycle sweep of the program missed rules on blocks 10, 11 and 12 and
        kept old rules past a swap.
@@ -79,13 +79,13 @@ second reading of the plan against the requirements. No requirement was eased.
      - high
      - Lane settings are levels in the shared column, and the write is
        acknowledged once that copy holds it.
-     - bench ``registers``
+     - bench ``collide``
    * - R9
      - A swap at the frame strobe could meet a staging write on one macro.
      - medium
      - Staging writes while a swap is armed are refused, and a swap waits for a
        cycle with no macro write.
-     - bench ``registers``
+     - bench ``collide`` and ``reset_ref``
    * - R10
      - A frame strobe was lost while the shared gate was closed.
      - medium
@@ -122,36 +122,36 @@ second reading of the plan against the requirements. No requirement was eased.
      - high
      - Every wake clears both rule registers and restarts the chain at its
        head in the active bank. Rule fetches finish before the gate closes.
-     - bench ``park``
+     - bench ``collide``
    * - C2
      - A staging write after arming a swap waited for a strobe that a clk_ref
        reset never sent, and the port hung.
      - high
      - Such a write is acknowledged at once, discarded and flagged in
        ``STATUS``, and ``COMMAND`` can disarm.
-     - bench ``registers``
+     - bench ``reset_ref`` (write while armed with clk_ref held in reset)
    * - C3
      - Two rule slots could not run three repeating rules of 100 counts each.
      - medium
      - The count became a count of passes over the lane's chain, and a rule
        is consumed by each hit, so the chain repeats.
-     - bench ``impair``
+     - bench ``impair`` (three repeating rules on one lane)
    * - C4
      - A step inside an eCPRI frame sent a shortened frame with a valid FCS.
      - high
      - A frame cut or joined by a step ends with a complemented FCS.
-     - bench ``step``
+     - bench ``steps``
    * - C5
      - After a wake at a delay of 200 the delay line sent 200 stale blocks with
        their old tags.
      - high
      - Blocks written since the wake are counted, and reads beyond that count
        leave as ``FILL``.
-     - bench ``park``
+     - bench ``collide`` (wake at a delay of 200)
    * - C6
      - A clk_core reset of 4 cycles was missed by clk_cfg, so settings were not
        reloaded and the handshake stuck.
      - high
      - Each domain's reset is held as a level until the others acknowledge
        it, and only then are settings reloaded and transfers restarted.
-     - bench ``reset_core`` (short reset)
+     - bench ``reset_core`` (a reset of 3 cycles)

@@ -19,6 +19,12 @@ and recomputes the Ethernet FCS or the RS(528,514) parity before it sends the
 stream on. A register port on ``clk_cfg`` and a radio timebase on ``clk_ref``
 complete the block.
 
+The lane count is set by the parameter ``NUM_LANES``. The specification
+accepts 6 to 8 lanes and asks for the count nearest 50,000 cells at the first
+synthesis. Six lanes gave 72,728 cells and eight gave 95,216, so the block
+has six lanes, 14 macros and seven regional gates. Every script takes the
+lane count from the netlist.
+
 The behaviour at the ports and registers is specified in the interface
 specification (doc/interface.rst). This plan gives the structure that carries
 it: units, pipeline, memories, clocks, floorplan and budgets. The block is
@@ -182,7 +188,7 @@ Instance           Module                 Clock       Function
                                                       side of register accesses, status select
 ``u_program``      ``shared_program``     clk_core    two 64x256 banks, staging, swap, arbiter, broadcast
 ``u_timebase``     ``shared_timebase``    clk_ref     10 ms frame counter, load, strobe
-``u_clocks``       ``shared_clocks``      clk_core    nine regional gates and their enable registers
+``u_clocks``       ``shared_clocks``      clk_core    regional gates and their enable registers
 =================  =====================  ==========  ======================================================
 
 3.2 Register accesses
@@ -303,7 +309,7 @@ In the scan shift mode ``shift`` every clock runs at 100 MHz, ``scan_en`` and
 ---------------
 
 ``clk_core`` enters at the middle of the south edge and drives a root buffer.
-Nine regional gates (one per lane and one for the shared column) stand in one
+One regional gate for each lane and one for the shared column stand in one
 bank within 10 um of the root, fed by a balanced pre-gate tree so that their
 outputs arrive within 30 ps of each other. Each gate drives one trunk buffer of
 equal size, and a trunk of placed buffers on M5 and M6 carries each gate
@@ -319,7 +325,7 @@ flops, die-wide                                    within 50 ps
 macro clock pins, ahead of their own lane's flops  25 ps (within 5 ps)
 all sinks, flops and macros                        within 80 ps
 registers on port paths, at every corner           within 40 ps of mean
-outputs of the nine regional gates                 within 30 ps
+outputs of the regional gates                      within 30 ps
 =================================================  =====================
 
 The 25 ps lead of the macro clocks covers the macros' hold requirement at the
@@ -592,7 +598,7 @@ stay out of the chains.
 
 The targets that the sign-off tool does not measure are measured by the
 project's own scripts on the final database: SLVT share, ``clk_core``
-insertion and skew, the spread of the nine gate outputs, the share of gated
+insertion and skew, the spread of the gate outputs, the share of gated
 ``clk_core`` flops, the idle power ratio, utilization and outline, a scan shift
 simulation through every chain, and a four-state simulation in which no
 control output is unknown after reset.
