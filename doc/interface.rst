@@ -374,26 +374,26 @@ acknowledged. Reserved bits read 0.
 The global registers are listed in the following table. Addresses count 32-bit
 words.
 
-==========  ===============  ====  ==========  ==================================================
-Address     Name             Type  Reset       Fields
-==========  ===============  ====  ==========  ==================================================
-0x0000      ``ID``           RO    0x494B_0N00 [31:16] 0x494B, [15:8] NUM_LANES, [7:0] 0
-0x0001      ``STATUS``       RO    see fields  [0] active bank (0 is A), [1] swap armed,
-                                               [2] staging write rejected (sticky),
-                                               [3] core ready, [4] timebase ready,
-                                               [5] shared clock stopped
-0x0002      ``COMMAND``      WO    −           write 1 to: [0] swap now, [1] arm swap at the next
-                                               frame strobe, [2] disarm, [3] clear the rejected
-                                               flag. Reads 0.
-0x0003      ``TB_LOAD``      RW    0           [20:0] count loaded by ``ref_sync``
-0x0004      ``FRAME_COUNT``  RO    0           [15:0] frame strobes since clk_cfg reset, wrapping
-0x0008      ``STAGE_INDEX``  RW    0           [5:0] rule index for commit and read-back
-0x0010+i    ``STAGE_DATAi``  WO    −           i = 0 to 7: word i of the staged rule. A write
-                                               to ``STAGE_DATA7`` commits the staged rule to entry
-                                               ``STAGE_INDEX`` of the inactive bank. Reads 0.
-0x0018+i    ``RULE_DATAi``   RO    −           i = 0 to 7: word i of entry ``STAGE_INDEX`` of the
-                                               inactive bank
-==========  ===============  ====  ==========  ==================================================
+==========  ===============  ====  ===========  ==================================================
+Address     Name             Type  Reset        Fields
+==========  ===============  ====  ===========  ==================================================
+0x0000      ``ID``           RO    0x494B_0N00  [31:16] 0x494B, [15:8] NUM_LANES, [7:0] 0
+0x0001      ``STATUS``       RO    see fields   [0] active bank (0 is A), [1] swap armed,
+                                                [2] staging write rejected (sticky),
+                                                [3] core ready, [4] timebase ready,
+                                                [5] shared clock stopped
+0x0002      ``COMMAND``      WO    −            write 1 to: [0] swap now, [1] arm swap at the next
+                                                frame strobe, [2] disarm, [3] clear the rejected
+                                                flag. Reads 0.
+0x0003      ``TB_LOAD``      RW    0            [20:0] count loaded by ``ref_sync``
+0x0004      ``FRAME_COUNT``  RO    0            [15:0] frame strobes since clk_cfg reset, wrapping
+0x0008      ``STAGE_INDEX``  RW    0            [5:0] rule index for commit and read-back
+0x0010+i    ``STAGE_DATAi``  WO    −            i = 0 to 7: word i of the staged rule. A write
+                                                to ``STAGE_DATA7`` commits the staged rule to entry
+                                                ``STAGE_INDEX`` of the inactive bank. Reads 0.
+0x0018+i    ``RULE_DATAi``   RO    −            i = 0 to 7: word i of entry ``STAGE_INDEX`` of the
+                                                inactive bank
+==========  ===============  ====  ===========  ==================================================
 
 ``STATUS.core ready`` is 1 when the clk_core domain is out of reset and its
 copy of the settings is loaded. ``STATUS.timebase ready`` is the same for

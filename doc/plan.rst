@@ -294,13 +294,13 @@ The three clocks are asynchronous to each other. Their periods and setup
 uncertainties (3% of the period) are given in the following table. Hold
 uncertainty is 8 ps on every clock.
 
-============  ==========  ===========  ==================
-Clock         Frequency   Period       Setup uncertainty
-============  ==========  ===========  ==================
+============  ===========  ===========  ==================
+Clock         Frequency    Period       Setup uncertainty
+============  ===========  ===========  ==================
 ``clk_core``  1.03125 GHz  969.7 ps     29.1 ps
-``clk_ref``   122.88 MHz  8,138.1 ps   244.2 ps
-``clk_cfg``   100 MHz     10,000 ps    300 ps
-============  ==========  ===========  ==================
+``clk_ref``   122.88 MHz   8,138.1 ps   244.2 ps
+``clk_cfg``   100 MHz      10,000 ps    300 ps
+============  ===========  ===========  ==================
 
 In the scan shift mode ``shift`` every clock runs at 100 MHz, ``scan_en`` and
 ``scan_mode`` are 1, and every clock gate is open through its test enable.
