@@ -43,6 +43,12 @@ parasitics   pass
 corners      pass
 slack        pass    42 of 42, both modes at SS and FF
 electrical   fail    scan-enable slew and port buffers
+clocks       pass    22 of 22
+sdc          pass    22 of 22
+constrained  pass    19 of 19
+exceptions   pass    3 of 3, 36 exceptions, each with its reason
+goals        pass    2 of 2
+record       fail    runs/signoff.csv has no row yet
 ===========  ======  ====================================================
 
 Lines from the report:
@@ -62,8 +68,8 @@ stage inserts no port buffers, so 399 ports meet logic directly. The fix is
 ``buffer_ports`` and a bounded scan-enable tree in placement, which then needs
 the layout rebuilt. It was not run in this session.
 
-The checks clocks, sdc, constrained, exceptions, goals and record were still
-running (the constraint audit at SS) when the session had to end, so their
-verdicts are not known. The run was not made with --record, so
-runs/signoff.csv does not exist yet. ``make signoff`` from a clean checkout
-was not run.
+The verdict was SIGNOFF FAIL with 27 checks passed and two failed. The run
+gave setup slack +42.3 ps and hold slack +8.4 ps over both modes and
+corners, and 87.2 mW for the workload. It was not made with --record, so
+runs/signoff.csv does not exist yet and the record check fails. ``make
+signoff`` from a clean checkout was not run.
