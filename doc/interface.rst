@@ -186,8 +186,23 @@ Blocks are sent at their applied shift S (bits). The k-th sent word is bits
 [131−S:66−S] of {block_k, block_(k−1)}, where block_k is the k-th block sent,
 S is the shift applied with block_k, and block_(−1) is ``FILL``. At S = 0 each
 word is one block. A word leaves with ``tx_valid`` high, and ``tx_phase`` shows
-the phase applied with that word's block. ``tx_phase`` holds its value between
-words, and ``tx_data`` is not defined while ``tx_valid`` is low.
+the phase applied with that word's block.
+
+The following table gives ``tx_data`` and ``tx_phase`` in the cycles in which
+``tx_valid`` is low. A lane is parked from the cycle after its last word before
+the park (section 4) until it wakes.
+
+=========================================  ==============  ======================
+Cycles with ``tx_valid`` low               ``tx_phase``    ``tx_data``
+=========================================  ==============  ======================
+from reset until the lane's first word     0               0
+while the lane is parked                   0               0
+after a later wake, until the first word   0               not defined
+between words                              last word's     not defined
+=========================================  ==============  ======================
+
+``tx_data`` is not defined in the last two rows because it then carries the
+shifter's work on the next block, which the far end must ignore.
 
 3.6 Delay steps
 ---------------
@@ -330,9 +345,12 @@ gap. Each lane sustains the full rate of
 ====================
 
 ``LANE_CTRL.run`` parks a lane (0) or wakes it (1). All lanes are parked after
-reset. A lane that parks stops accepting words within 64 cycles of the write's
-acknowledge, and ``tx_valid`` stays low from then on. Words in its pipeline are
-discarded. Its regional clock then stops, and its settings are held.
+reset. A lane that parks stops accepting words and stops sending them in the
+same cycle, within 64 cycles of the write's acknowledge, and ``tx_valid`` stays
+low from then on. Every word sent up to that cycle is the word that the lane
+would have sent without the park. The words that it took and had not sent, in
+its pipeline and in its delay line, are discarded, and none of them is sent
+after the wake. Its regional clock then stops, and its settings are held.
 
 A lane that wakes accepts words again at most 64 cycles after the write's
 acknowledge, and behaves as after reset: it hunts for lock, the delay line is
