@@ -424,4 +424,19 @@ gated-share:
 slvt-share:
 	SLVT_DB=$(FLOW_DIR)/6_final.def $(RUN_CHECK) scripts/slvt_share.tcl 2>&1 | tee $(FLOW_DIR)/slvt_share.log
 
+# ---------------------------------------------------------------------------
+# Hand-off views against the timer
+# ---------------------------------------------------------------------------
+.PHONY: check-views
+
+VIEWS_CHECK_DIR := build/check_views
+VIEWS_CHECK     = VIEWS_TIMER='$(RUN_STAGE)' python3 scripts/check_views.py \
+                  --views $(VIEWS_DIR) --db $(FLOW_DIR)/6_final.odb
+
+# Both models against the routed block at their corner, and both written
+# SDCs read back onto the netlist. The views are read where they stand.
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(VIEWS_CHECK) --work $(VIEWS_CHECK_DIR) 2>&1 | tee $(VIEWS_CHECK_DIR)/check_views.log
+
 include tests/cases/clock_cases.mk
