@@ -427,7 +427,7 @@ slvt-share:
 # ---------------------------------------------------------------------------
 # Hand-off views against the timer
 # ---------------------------------------------------------------------------
-.PHONY: check-views
+.PHONY: check-views check-views-bad
 
 VIEWS_CHECK_DIR := build/check_views
 VIEWS_CHECK     = VIEWS_TIMER='$(RUN_STAGE)' python3 scripts/check_views.py \
@@ -438,5 +438,19 @@ VIEWS_CHECK     = VIEWS_TIMER='$(RUN_STAGE)' python3 scripts/check_views.py \
 check-views:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	$(VIEWS_CHECK) --work $(VIEWS_CHECK_DIR) 2>&1 | tee $(VIEWS_CHECK_DIR)/check_views.log
+
+# A setup arc of cfg_wdata[7] moved by 20 ps in the SS model, and an SDC
+# naming a missing port and register, must both fail
+check-views-bad:
+	@mkdir -p $(VIEWS_CHECK_DIR)/cases
+	python3 tests/cases/views_arc_moved.py $(VIEWS_DIR)/inkster_fhi_ss.lib $(VIEWS_CHECK_DIR)/cases/inkster_fhi_ss.lib
+	@status=0; $(VIEWS_CHECK) --work $(VIEWS_CHECK_DIR)/cases --lib ss=$(VIEWS_CHECK_DIR)/cases/inkster_fhi_ss.lib \
+	  --sdc tests/cases/views_unmatched.sdc > $(VIEWS_CHECK_DIR)/cases/check_views_bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check_views ended with $$status on the bad views"; exit 1; fi
+	@grep 'FAIL' $(VIEWS_CHECK_DIR)/cases/check_views_bad.log
+	@grep -q '^ss  *cfg_wdata  *setup .* cfg_wdata\[7\] rise  *FAIL' $(VIEWS_CHECK_DIR)/cases/check_views_bad.log
+	@grep -q '^SDC FAIL views_unmatched.sdc: .*tx_enable' $(VIEWS_CHECK_DIR)/cases/check_views_bad.log
+	@grep -q '^SDC FAIL views_unmatched.sdc: .*rx_word_q' $(VIEWS_CHECK_DIR)/cases/check_views_bad.log
+	@echo "check_views failed the bad views as expected"
 
 include tests/cases/clock_cases.mk
