@@ -210,11 +210,14 @@ $(VIEWS_DIR)/views.md5: $(FINAL_ODB) $(FINAL_GDS) constraints/func.sdc constrain
 views: $(VIEWS_DIR)/views.done
 
 # Each corner's model is written in a session of its own, from constraints
-# without set_driving_cell, and each mode's SDC in another
+# without set_driving_cell and without the on-chip variation derate, and each
+# mode's SDC in another. The tool leaves the derate out of clock-to-output
+# arcs but keeps it in input checks, so the models carry nominal delays of
+# their corner throughout, and the chip applies its own derate to them.
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.md5
-	sed '/^set_driving_cell /d' constraints/func.sdc > $(VIEWS_DIR)/func_model.sdc
-	@if grep -q set_driving_cell $(VIEWS_DIR)/func_model.sdc; then \
-	  echo "views: set_driving_cell is left in $(VIEWS_DIR)/func_model.sdc"; exit 1; fi
+	sed '/^set_driving_cell /d; /^set_timing_derate /d' constraints/func.sdc > $(VIEWS_DIR)/func_model.sdc
+	@if grep -q 'set_driving_cell\|set_timing_derate' $(VIEWS_DIR)/func_model.sdc; then \
+	  echo "views: a driving cell or derate is left in $(VIEWS_DIR)/func_model.sdc"; exit 1; fi
 	for corner in ss ff; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/func_model.sdc \
 	    $(RUN_STAGE) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$corner.log; \

@@ -31,7 +31,8 @@ read_spef  $views_dir/inkster_fhi_$corner.spef
 # Timing model
 # ---------------------------------------------------------------------------
 # The constraints lack set_driving_cell, which would count the slow
-# library's input buffer into every arc of the model
+# library's input buffer into every arc of the model, and the on-chip
+# variation derate, which the chip applies to the model's arcs itself
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 

@@ -335,17 +335,6 @@ def compare_corner(corner, arcs, timer, out):
     return misses
 
 
-def underated_rows(corner, arcs, timer, out):
-    """Delay arcs against the timer without derating, printed and not judged."""
-    for name, direction, clock in PORT_GROUPS:
-        if direction != "out":
-            continue
-        for check in CHECKS[direction]:
-            row, problems = compare_group(corner, name, direction, clock, check, check + "_underated",
-                                          arcs, timer)
-            out.write(f"{row.rstrip()}\n")
-
-
 def main():
     parser = argparse.ArgumentParser(description="Hand-off views against the timer")
     parser.add_argument("--views", required=True, help="folder of the written views")
@@ -385,7 +374,6 @@ def main():
     out = sys.stdout
     misses = 0
     unchecked = 0
-    underated = {}
 
     # Liberty arcs at each corner
     out.write(f"Limit {LIMIT_PS:.1f} ps between the Liberty and the timer, figures in ps\n")
@@ -408,20 +396,10 @@ def main():
             arcs = liberty_arcs(libraries[corner])
             figures = timer_figures(figures_path)
             misses += compare_corner(corner, arcs, figures, out)
-            underated[corner] = (arcs, figures)
         except Unchecked as reason:
             out.write(f"{corner:<4}FAIL  not checked: {reason}\n")
             unchecked += 1
         out.flush()
-
-    # A delay arc that matches these figures leaves the derate to the block
-    # that instantiates the model, so they are printed and not judged
-    out.write("Clock to output against the timer without derating (not judged)\n")
-    for corner, (arcs, figures) in underated.items():
-        try:
-            underated_rows(corner, arcs, figures, out)
-        except Unchecked as reason:
-            out.write(f"{corner:<4}not compared: {reason}\n")
 
     # Written SDCs on the netlist
     for sdc in sdcs:

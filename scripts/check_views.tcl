@@ -198,10 +198,5 @@ proc output_figures {figures groups suffix} {
 
 output_figures $figures $groups ""
 
-# The same without derating, which tells whether a difference in the
-# model's delay arcs is the derate alone
-unset_timing_derate
-output_figures $figures $groups "_underated"
-
 puts $figures "end"
 close $figures
