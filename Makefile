@@ -277,6 +277,7 @@ check-floorplan-bad:
 	@grep "CHECK FAIL" $(FLOW_DIR)/check_floorplan_bad.log
 	@grep -q "CHECK FAIL macro .* faces" $(FLOW_DIR)/check_floorplan_bad.log
 	@grep -q "CHECK FAIL pin rx_data.* not on the south edge" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL macro .* has 0 M5 VSS straps across its rails" $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check_floorplan failed the bad case as expected"
 
 # The placement checks must fail on constraints that name missing objects

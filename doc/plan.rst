@@ -532,7 +532,11 @@ legalization.
 --------------
 
 The grid layers are given in the following table. The macros' M4 supply
-stripes join the M5 straps that cross them. M6 and M7 are joined with a cut
+stripes join the M5 straps that cross them. The M5 straps start 2.04 um into
+the core, where two VDD and two VSS straps lie fully across the rails of
+every 256x34 macro, and the floorplan check counts them. A strap that only
+touches a macro's edge gets no via, which left the even lanes' macros and
+lane 5's VSS rails on one strap each in the layout of run so2. M6 and M7 are joined with a cut
 pitch of 0.34 x 0.08 um, because the default via arrays break the V6 spacing
 rule. Signals route on M2 to M7.
 

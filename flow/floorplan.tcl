@@ -202,8 +202,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # ---------------------------------------------------------------------------
 # Lane buses spread over their lane's span in bit order, receive on the
 # south edge and transmit on the north edge
-set m5_pitch_track 0.048
-set m5_offset      0.012
+set m5_pitch_track  0.048
+set m5_track_offset 0.012
 set pin_layer_v    $pin_layer_vertical
 set pin_layer_h    $pin_layer_horizontal
 
@@ -230,7 +230,7 @@ dict for {lane span} $lane_span {
     set step [expr {($x1 - $x0) / [llength $names]}]
     set pin_x [expr {$x0 + $step / 2}]
     foreach name $names {
-      set track_x [expr {$m5_offset + round(($pin_x - $m5_offset) / $m5_pitch_track) * $m5_pitch_track}]
+      set track_x [expr {$m5_track_offset + round(($pin_x - $m5_track_offset) / $m5_pitch_track) * $m5_pitch_track}]
       place_pin -pin_name $name -layer $pin_layer_v -location [list $track_x $y] -force_to_die_boundary
       set pin_x [expr {$pin_x + $step}]
     }

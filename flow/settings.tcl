@@ -130,7 +130,11 @@ set rail_width    0.018
 set m5_width      0.12
 set m5_spacing    0.072
 set m5_pitch      5.4
-set m5_offset     1.2
+# Puts two VDD and two VSS straps fully across the M4 rails of every 256x34
+# macro. The pin placement's track offset had hidden this setting, so the
+# straps stood at 0.012, where the even lanes' macros got one pair and lane
+# 5's second VSS strap overlapped its rails by 24 nm, too little for a via.
+set m5_offset     2.04
 
 set m6_width      0.288
 set m6_spacing    0.096

@@ -34,6 +34,7 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
+set tech  [ord::get_db_tech]
 set die   [$block getDieArea]
 
 set channel [open $::env(CHECK_FLOORPLAN_DEF) r]
@@ -107,6 +108,72 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros] == 0} {
   fail "no macro found"
+}
+
+# Straps across each macro's M4 supply rails
+set strap_layer [$tech findLayer M5]
+foreach macro $macros {
+  set mbox [$macro getBBox]
+  set rail_low  [expr {[$mbox xMin] + round(0.048 * $dbu)}]
+  set rail_high [expr {[$mbox xMax] - round(0.048 * $dbu)}]
+  foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    set spans [dict create]
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $strap_layer} {
+            continue
+          }
+          if {[$box xMin] >= $rail_low && [$box xMax] <= $rail_high} {
+            dict lappend spans [$box xMin] [list [$box yMin] [$box yMax]]
+          }
+        }
+      }
+    }
+
+    # Rails of this supply, from the macro's pin shapes. R0 and MY leave
+    # y unchanged.
+    set rail_bottom ""
+    set rail_top    ""
+    set mterm [[$macro getMaster] findMTerm $supply]
+    if {$mterm ne "NULL"} {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set bottom [expr {[lindex [$macro getLocation] 1] + [$shape yMin]}]
+          set top    [expr {[lindex [$macro getLocation] 1] + [$shape yMax]}]
+          if {$rail_bottom eq "" || $bottom < $rail_bottom} {
+            set rail_bottom $bottom
+          }
+          if {$rail_top eq "" || $top > $rail_top} {
+            set rail_top $top
+          }
+        }
+      }
+    }
+    if {$rail_bottom eq ""} {
+      fail "macro [$macro getName] has no $supply pin shapes"
+      continue
+    }
+
+    # A strap counts where its pieces reach from the lowest rail to the
+    # highest that the core's straps can reach
+    set straps 0
+    dict for {x pieces} $spans {
+      set reach $rail_bottom
+      foreach piece [lsort -integer -index 0 $pieces] {
+        if {[lindex $piece 0] <= $reach} {
+          set reach [expr {max($reach, [lindex $piece 1])}]
+        }
+      }
+      if {$reach >= min($rail_top, [[$block getCoreArea] yMax] - round(0.6 * $dbu))} {
+        incr straps
+      }
+    }
+    if {$straps < 2} {
+      fail "macro [$macro getName] has $straps M5 $supply straps across its rails, not 2"
+    }
+  }
 }
 
 set halo [expr {round($macro_halo * $dbu)}]

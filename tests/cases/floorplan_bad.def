@@ -1,5 +1,5 @@
 # ===========================================================================
-# floorplan_bad.def: lane 0 macro mirrored, receive pin on the north edge
+# floorplan_bad.def: mirrored macro, misplaced pin, no supply straps
 # ===========================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
