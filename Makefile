@@ -240,7 +240,7 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.md5
 # whatever the others gave. The sign-off command stands on a line of its
 # own, without $(MAKE), so that make -n only prints it. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
-SIGNOFF_CHECKS := check-floorplan clock-report gated-share slvt-share scan-sim idle-power xprop
+SIGNOFF_CHECKS := check-floorplan clock-report gated-share slvt-share scan-sim idle-power xprop check-views
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_FLAGS  ?=
 
