@@ -1,0 +1,386 @@
+.. ===========================================================================
+.. integration.rst: placing the block on the chip
+.. ===========================================================================
+
+=====================================
+Inkster-FHI integration notes
+=====================================
+
+1 Design
+========
+
+Inkster-FHI is the fronthaul delay and impairment block of a radio access
+tester ASIC. It is a hard block in ASAP7, one flat level ``inkster_fhi``,
+with six lanes at 1.03125 GHz, 14 SRAM macros, a register port on
+``clk_cfg`` and a radio timebase on ``clk_ref``. The chip holds two copies,
+one for each direction, and each copy stands between the receive lane PHYs
+and the transmit lane PHYs of its direction. Copy A is placed as drawn (R0)
+and copy B is mirrored about the x axis (MX), so that the receive pins of
+each copy face the receive PHYs.
+
+The behaviour at the ports is specified in the interface specification, and
+the floorplan, clocking and power grid are described in the implementation
+plan. The figures below come from run so2, the sign-off of the block at
+commit a9e3198, or from the floorplan, clock and view stages of that run.
+Coordinates are in um from the south-west corner of the block as drawn.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a rectangle twice as wide as it is high. Its figures in run so2
+are given in the following table.
+
+================================  ======================================
+Figure                            Value
+================================  ======================================
+Outline (die)                     265.68 x 132.84 um
+Core                              263.52 x 131.76 um
+Core origin                       (1.08, 0.54) um
+Macros                            12 fakeram7_256x34, 2 fakeram7_64x256
+Utilization of the final layout   58.1%
+Signal pins                       956
+================================  ======================================
+
+2.2 Signal pins
+---------------
+
+Each signal pin is a rectangle 0.024 um wide that reaches 0.084 um into the
+outline. The edges and layers are given in the following table.
+
+=============================  =====  =====  =====  ==================================
+Pins                           Edge   Layer  Count  Placement
+=============================  =====  =====  =====  ==================================
+``rx_data``, ``rx_valid``      south  M5     402    by lane, west to east
+``tx_data``, ``tx_valid``,     north  M5     438    by lane, west to east
+``tx_phase``
+``clk_core``                   south  M5     1      x = 132.83, middle of the edge
+reset, register port,          west   M4     115    y = 14.17 to 118.67
+timebase and scan pins
+=============================  =====  =====  =====  ==================================
+
+Each lane's pins are spread evenly over the lane's span in bit order, with the
+lowest bit at the west end. The receive span of lane k holds ``rx_data[66k]``
+to ``rx_data[66k+65]`` and then ``rx_valid[k]``. The transmit span holds
+``tx_data[66k]`` to ``tx_data[66k+65]``, ``tx_valid[k]`` and then
+``tx_phase[6k]`` to ``tx_phase[6k+5]``. The spans in run so2 are given in the
+following table as the x of the first and the last pin centre.
+
+====  ========================  =========================
+Lane  Receive, south edge (um)  Transmit, north edge (um)
+====  ========================  =========================
+0     1.31 to 31.45             1.31 to 31.50
+1     33.90 to 64.14            33.90 to 64.14
+2     66.59 to 99.47            66.59 to 99.47
+3     166.24 to 199.07          166.19 to 199.12
+4     201.56 to 231.76          201.52 to 231.76
+5     234.20 to 264.35          234.20 to 264.40
+====  ========================  =========================
+
+Lanes 0 to 2 stand west of the shared column and lanes 3 to 5 east of it.
+No lane pin lies between x = 99.47 and x = 166.19, and ``clk_core`` enters
+in the middle of that gap.
+
+The west pins stand at an equal pitch of about 0.92 um. From south to north
+they come in the following order:
+
+* ``rst_core_n``, ``rst_ref_n``, ``rst_cfg_n``
+* ``clk_cfg``, ``cfg_req``, ``cfg_write``, ``cfg_addr[0]`` to ``[15]``,
+  ``cfg_wdata[0]`` to ``[31]``, ``cfg_ack``, ``cfg_rdata[0]`` to ``[31]``
+* ``clk_ref``, ``ref_sync``
+* ``scan_en``, ``scan_mode``, then ``scan_in[k]`` and ``scan_out[k]`` in pairs
+  for k = 0 to 11
+
+2.3 Orientation of the two copies
+---------------------------------
+
+Copy B is mirrored about the x axis (MX, which DEF calls FS). A mirror about
+the x axis keeps every x coordinate, so the lanes, the bits of each lane,
+``clk_core`` and the supply stripes keep their x positions in both copies.
+The effect of the mirror is given in the following table.
+
+=========================  ========================  ========================
+Item                       Copy A (R0)               Copy B (MX)
+=========================  ========================  ========================
+receive pins               south edge                north edge
+transmit pins              north edge                south edge
+``clk_core``               middle of south edge      middle of north edge
+lane order on both edges   lane 0 at the west end    lane 0 at the west end
+bit order within a lane    lowest bit at the west    lowest bit at the west
+west pins, south to north  resets first, scan last   scan first, resets last
+supply stripes             section 3.3               same x as copy A
+=========================  ========================  ========================
+
+In both copies the clock enters on the receive side, next to the receive
+PHYs. A rotation by 180 degrees (R180) would also turn the receive pins
+north, but it would reverse the lane order and move the register port to the
+east edge, so it is not used.
+
+The abstract carries no SYMMETRY statement. A placer that enforces it needs
+SYMMETRY X added to the abstract before it accepts copy B.
+
+The pins lie on the kit's M4 and M5 tracks (offset 0.012 um, pitch 0.048 um).
+They stay on those tracks in either orientation when the origin of a copy
+lies on a multiple of 0.048 um in x and y, because the outline height less
+0.024 um is a whole number of M4 pitches. In copy B the y of a west pin is
+132.84 less its y in copy A.
+
+3 Layers, keep-out and supply
+=============================
+
+3.1 Routing layers
+------------------
+
+The block routes signals on M2 to M7 and leaves M8 and M9 empty. The use of
+each layer and its routed wire length in run so2 are given in the following
+table.
+
+======  ===================================================  ===========
+Layer   Use in the block                                     Wire (um)
+======  ===================================================  ===========
+M1      cell pins, supply rails                              0
+M2      signals, supply rails                                96,051
+M3      signals                                              270,063
+M4      signals, west pins, macro supply stripes             135,181
+M5      signals, clock trunks, south and north pins,         295,035
+        supply straps at a pitch of 5.4 um
+M6      signals, clock trunks, supply straps at 10.8 um      113,905
+M7      signals, supply straps at 21.6 um that are the       204,342
+        block's supply pins
+M8, M9  not used                                             0
+======  ===================================================  ===========
+
+3.2 Keep-out
+------------
+
+The abstract obstructs M1 to M7 and the threshold-voltage layers over the
+whole outline. The chip must place no cell and route no wire on these layers
+over the block. It may route over the block on M8 and M9, and its supply
+straps on M8 meet the block's M7 supply pins there. The block's parasitics
+were extracted with nothing above M7, so a chip wire on M8 over the block
+adds coupling to the block's M7 wires that its sign-off did not see. Chip
+signals over the block should therefore be kept to slow nets, or their
+coupling checked at chip level.
+
+Chip cells must stay 2 um from the outline on every side. This is the halo
+that the block keeps around its macros, and it leaves room for the
+endcaps of the cut rows and for the pin escapes on M4 and M5. The block's
+cells stand at least 0.54 um inside the north and south edges and 1.08 um
+inside the west and east edges.
+
+3.3 Supply pins and IR drop
+---------------------------
+
+The supplies are ``VDD`` and ``VSS``. Each is a set of 12 vertical stripes on
+M7, 0.544 um wide at a pitch of 21.6 um, running from y = 0.531 to
+y = 132.309. Each ``VSS`` stripe stands 1.088 um west of a ``VDD`` stripe.
+The stripes of run so2 are given in the following table by the x of their
+west edges.
+
+=======  =====  =======  ==========  =================  ==================
+Net      Layer  Stripes  Width (um)  Westmost stripe x  Eastmost stripe x
+=======  =====  =======  ==========  =================  ==================
+``VDD``  M7     12       0.544       7.296              244.896
+``VSS``  M7     12       0.544       6.208              243.808
+=======  =====  =======  ==========  =================  ==================
+
+Below the pins the block's grid has rails on M1 and M2 and straps on M5 and
+M6, as the implementation plan, section 6.6, describes. The static IR drop
+is limited to 3% of the supply on each rail. Run so2 measured the drop of the
+block's own grid at 0.7 V with each M7 stripe held at the ideal supply along
+its whole length, at the workload power of 87.3 mW at TT (about 125 mA). The
+drops and the remainder that the chip's grid may take are given in the
+following table.
+
+=====  ================  =========  ==============  ==========================
+Rail   Drop in block     Share of   Left for the    Worst point, copy A
+                         3%         chip
+=====  ================  =========  ==============  ==========================
+VDD    17.3 mV (2.48%)   83%        3.7 mV (0.52%)  lane 4 low delay macro,
+                                                    (228.2, 45.4)
+VSS    18.8 mV (2.69%)   90%        2.2 mV (0.31%)  lane 5 low delay macro,
+                                                    (237.7, 45.0)
+=====  ================  =========  ==============  ==========================
+
+The chip's grid must hold every M7 stripe of both copies within these
+remainders along its whole length, with both copies at the workload at once.
+In copy B the worst points lie at y = 87.5 and y = 87.9. The macros' power
+comes from their Liberty views, so these drops are estimates.
+
+4 Clocks, resets and register port
+==================================
+
+4.1 Clocks
+----------
+
+The block has three clocks, asynchronous to each other. The crossings
+between them pass through synchronizers inside the block, so the chip needs
+no relation between them. The clocks are given in the following table.
+
+============  ==========  ===========  ==========  =================  ================
+Clock         Pin         Frequency    Period      Setup uncertainty  Hold uncertainty
+============  ==========  ===========  ==========  =================  ================
+``clk_core``  south, M5   1.03125 GHz  969.7 ps    29.1 ps            8 ps
+``clk_ref``   west, M4    122.88 MHz   8,138.1 ps  244.2 ps           8 ps
+``clk_cfg``   west, M4    100 MHz      10,000 ps   300 ps             8 ps
+============  ==========  ===========  ==========  =================  ================
+
+4.2 Insertion delay
+-------------------
+
+Each clock has a tree inside the block. The insertion delays from
+the pin at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in run so2 are given in
+the following table. The ``clk_core`` figures come from the clock report on
+the final layout with its extracted wires, and those of the other two clocks
+from the sign-off timing.
+
+=========================================  =================  =================
+Figure                                     SS                 FF
+=========================================  =================  =================
+``clk_core``, port registers, mean         291.3 ps           179.2 ps
+``clk_core``, every register               307.1 to 326.4 ps  183.3 to 200.0 ps
+``clk_core``, every sink with the macros   285.3 to 326.4 ps  170.3 to 200.0 ps
+``clk_cfg``, mean arrival                  170.1 ps           103.8 ps
+``clk_ref``, mean arrival                  126.9 ps           77.9 ps
+=========================================  =================  =================
+
+The chip's clock tree must balance the ``clk_core`` pin of each copy against
+the PHYs' registers with the mean of the port registers as the block's
+insertion delay, so that the PHYs' registers see each edge together with the
+block's port registers. The port budgets of section 4.3 count from that mean.
+The Liberty models carry the trees of all three clocks as clock tree paths of
+their pins.
+
+4.3 Port budgets
+----------------
+
+The budgets of the functional mode are given in the following table. Each
+counts from the mean arrival of its clock at the block's registers, and the
+chip's paths to and from the PHYs, the register master and the timebase
+source must fit in them.
+
+=============================================  ============  ========  ========
+Ports                                          Clock         Max       Min
+=============================================  ============  ========  ========
+``rx_data``, ``rx_valid``, input delay         ``clk_core``  390 ps    40 ps
+``tx_data``, ``tx_valid``, ``tx_phase``,       ``clk_core``  390 ps    0 ps
+output delay
+``cfg_req``, ``cfg_write``, ``cfg_addr``,      ``clk_cfg``   4,500 ps  0 ps
+``cfg_wdata``, input delay
+``cfg_ack``, ``cfg_rdata``, output delay       ``clk_cfg``   4,500 ps  0 ps
+``ref_sync``, input delay                      ``clk_ref``   3,700 ps  0 ps
+=============================================  ============  ========  ========
+
+The budgets assume inputs driven by a BUFx4 and outputs loaded with 5 fF.
+Every switching pin has a BUFx2 beside it inside the block, so an input
+presents the load of one BUFx2 and an output is driven by one. The chip
+should therefore buffer each output close to the pin.
+
+4.4 Resets
+----------
+
+Each clock domain has an active-low reset, which is asserted
+asynchronously and released through a two-stage synchronizer of its domain.
+The reset pins have no timing relation to any clock at chip level and no
+removal check. Inside the block each is bounded only as a wire, as the
+following table shows.
+
+==============  ============  =======================
+Reset           Domain        Wire bound in the block
+==============  ============  =======================
+``rst_core_n``  ``clk_core``  969.7 ps
+``rst_ref_n``   ``clk_ref``   8,138.1 ps
+``rst_cfg_n``   ``clk_cfg``   10,000 ps
+==============  ============  =======================
+
+Every flop behind a synchronizer resets synchronously, so the clock of a
+domain must run while its reset takes effect. The block needs no order
+between the three resets. At power-up they are held low until the three
+clocks run and are then released in any order. The register port
+acknowledges its first access about 3.7 us after the last release, and a
+later ``clk_core`` reset is followed by a reload of the lane settings of
+about 1,800 ``clk_core`` cycles. All lanes are parked after power-up, and
+each starts when its ``run`` bit is written. The outcome of each reset is
+specified in the interface specification, section 8.
+
+The specification sets no minimum reset width. A reset is taken however
+short it is, and the domains then resume with every transfer between them
+taken exactly once. The testbench runs ``reset_core`` and ``reset_ref``,
+which passed in run so2, apply ``clk_core`` resets of 3 cycles and ``clk_ref``
+resets of one cycle.
+
+4.5 Register port
+-----------------
+
+The register port runs on ``clk_cfg`` with a request held until its
+acknowledge. Its protocol and register map are specified in the interface
+specification, sections 6 and 7, and its budgets are those of section 4.3.
+
+5 Scan
+======
+
+The block has 12 scan chains of SDFHx1 flops, and no chain crosses a clock.
+The chains of run so2 are given in the following table.
+
+=======  ============  =============================  ======  ==============
+Chains   Clock         Contents                       Length  ``scan_out``
+=======  ============  =============================  ======  ==============
+0 to 5   ``clk_core``  lanes 0 to 5, one per chain    1,979   complement
+6 to 9   ``clk_core``  other ``clk_core`` flops       233     complement
+10       ``clk_cfg``   ``clk_cfg`` flops              536     true
+11       ``clk_ref``   ``clk_ref`` flops              80      true
+=======  ============  =============================  ======  ==============
+
+The SDFHx1 has only an inverted output, so each stage inverts and a chain of
+odd length returns the complement of what was shifted in. The chains hold
+13,422 flops. The six flops of the reset synchronizers have an asynchronous
+reset and stay out of the chains.
+
+``scan_en`` selects the scan input of every flop, and ``scan_mode`` opens
+every regional clock gate through its test enable. In functional operation
+both are held at 0. In the shift mode all three clocks run at 100 MHz with
+``scan_en`` and ``scan_mode`` at 1, and each scan port has 4,000 ps of the
+10,000 ps period outside the block, on the clock of its chain. The chain
+layout is described in the implementation plan, section 6.7. The scan shift
+simulation of run so2 (``make scan-sim``) shifted 2,235 cycles through every
+chain at 100 MHz and passed.
+
+Only the functional mode and the shift mode are constrained and signed off.
+A capture mode, with ``scan_mode`` at 1 and ``scan_en`` at 0, was not timed.
+
+6 Hand-off views
+================
+
+The views are written into build/views by ``make views`` from the final
+layout, which first builds the merged GDS (``make gds``). They are given in
+the following table with the corner or mode of each and the part of each
+that rests on estimates.
+
+=========================  ==============  =============================  ==========================
+File                       Make target     Corner or mode                 Estimates
+=========================  ==============  =============================  ==========================
+``inkster_fhi.gds``        ``make gds``,   layout                         macros are empty cells
+                           ``make views``
+``inkster_fhi.lef``        ``make views``  abstract                       none
+``inkster_fhi.v``          ``make views``  netlist with scan chains,      none
+                                           no supply ports
+``inkster_fhi_ss.lib``     ``make views``  SS, 0.63 V, 100 C, functional  paths through the macros
+``inkster_fhi_ff.lib``     ``make views``  FF, 0.77 V, 0 C, functional    paths through the macros
+``inkster_fhi_ss.spef``    ``make views``  SS                             none
+``inkster_fhi_ff.spef``    ``make views``  FF                             same wires as SS
+``inkster_fhi_func.sdc``   ``make views``  functional                     none
+``inkster_fhi_shift.sdc``  ``make views``  scan shift                     none
+=========================  ==============  =============================  ==========================
+
+The SRAM macros have a typical timing view only. Their arcs carry a 10%
+derate at SS and FF, so every path through a macro is an estimate, as are
+the macros' power and the IR drop of section 3.3. The kit draws no layout of
+the macros, so they are empty cells in the GDS, and the sign-off took them as
+their LEF pins in LVS and DRC. LVS and DRC at chip level will see them the
+same way. The kit's extraction rules hold one RC corner, so both SPEF files
+carry the same wires. The model writer left out the path exceptions that
+name a ``-to`` or ``-through`` point, which may make the Liberty models
+tighter than the block. The models hold the functional mode only, and the
+shift mode is given by its SDC alone.
