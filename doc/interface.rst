@@ -189,17 +189,21 @@ word is one block. A word leaves with ``tx_valid`` high, and ``tx_phase`` shows
 the phase applied with that word's block.
 
 The following table gives ``tx_data`` and ``tx_phase`` in the cycles in which
-``tx_valid`` is low. A lane is parked from the cycle after its last word before
-the park (section 4) until it wakes.
+``tx_valid`` is low. A lane stops when it parks (section 4) and when a
+``clk_core`` reset reaches it (section 8), and it is stopped from that cycle
+until it wakes.
 
-=========================================  ==============  ======================
-Cycles with ``tx_valid`` low               ``tx_phase``    ``tx_data``
-=========================================  ==============  ======================
-from reset until the lane's first word     0               0
-while the lane is parked                   0               0
-after a later wake, until the first word   0               not defined
-between words                              last word's     not defined
-=========================================  ==============  ======================
+=============================================  ==============  ======================
+Cycles with ``tx_valid`` low                   ``tx_phase``    ``tx_data``
+=============================================  ==============  ======================
+while the lane is stopped                      0               0
+after the first wake since a ``clk_core``      0               0
+reset, up to the cycle before the first word
+the cycle before that first word               0               that word
+after a later wake, until the first word       0               not defined
+between words, and from the last word before   last word's     not defined
+a stop until the stop
+=============================================  ==============  ======================
 
 ``tx_data`` is not defined in the last two rows because it then carries the
 shifter's work on the next block, which the far end must ignore.
@@ -345,9 +349,9 @@ gap. Each lane sustains the full rate of
 ====================
 
 ``LANE_CTRL.run`` parks a lane (0) or wakes it (1). All lanes are parked after
-reset. A lane that parks stops accepting words and stops sending them in the
-same cycle, within 64 cycles of the write's acknowledge, and ``tx_valid`` stays
-low from then on. Every word sent up to that cycle is the word that the lane
+reset. A lane that parks stops, that is it stops accepting words and stops
+sending them in the same cycle, within 64 cycles of the write's acknowledge,
+and ``tx_valid`` stays low from then on. Every word sent up to that cycle is the word that the lane
 would have sent without the park. The words that it took and had not sent, in
 its pipeline and in its delay line, are discarded, and none of them is sent
 after the wake. Its regional clock then stops, and its settings are held.
