@@ -14,7 +14,9 @@ ordinary traffic, limits, errors and mode changes, and the budgets. The
 findings are listed in the following table, each with the failing case, its
 severity, the fix now in the specification and the bench run or flow run that
 covers it. Rows R1 to R14 come from the first review. Rows C1 to C6 come from a
-second reading of the plan against the requirements. No requirement was eased.
+second reading of the plan against the requirements. Rows D1 to D4 come from
+reading the signed-off layout, its views and the mutation survivors against
+the plan and the requirements. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +157,33 @@ second reading of the plan against the requirements. No requirement was eased.
      - Each domain's reset is held as a level until the others acknowledge
        it, and only then are settings reloaded and transfers restarted.
      - bench ``reset_core`` (a reset of 3 cycles)
+   * - D1
+     - The pin grid's track offset overrode the M5 strap offset, so each even
+       lane's macros had one strap of each supply and lane 5's VSS rails
+       one, with 110 vias missing. The worst drop sat there (VSS 2.69%).
+     - medium
+     - Strap offset of its own at 2.04 um, two straps of each supply across
+       every lane macro, counted by the floorplan check.
+     - floorplan check (strap count) and sign-off ``ir``
+   * - D2
+     - The timing models kept the 5% derate in input checks and left it out
+       of clock to output, which read 29 ps short at SS.
+     - medium
+     - Models written at nominal delays, the chip derates them, and a view
+       check holds every port arc to the timer within 5 ps.
+     - view check in ``make signoff``
+   * - D3
+     - The specification left ``tx_data`` undefined while ``tx_valid`` was
+       low, so a wrong reset value in the re-encoder reached the port and no
+       test saw it.
+     - low
+     - The interface specification gives both transmit outputs in every
+       cycle with ``tx_valid`` low, and the bench compares them.
+     - bench, every run (transmit port check)
+   * - D4
+     - A park with words in flight was not stated word by word, so a delay
+       line that kept its fill count over a park went unseen.
+     - medium
+     - The interface specification states that every word sent before the
+       stop is the unparked stream's and that the rest are discarded.
+     - bench ``idle`` (park in mid-traffic on lane 2)

@@ -374,8 +374,16 @@ File                       Make target     Corner or mode                 Estima
 ``inkster_fhi_shift.sdc``  ``make views``  scan shift                     none
 =========================  ==============  =============================  ==========================
 
+The Liberty models carry each corner's nominal delays, without the block's
+own on-chip variation derate, so the chip applies its derate to their arcs
+as it does to any cell. The view check of ``make signoff``
+(``make check-views``) holds every input check and clock-to-output arc of
+both models within 5 ps of the timer on the routed block with its extracted
+wires, and reads both SDCs back onto the final netlist with no warning.
+
 The SRAM macros have a typical timing view only. Their arcs carry a 10%
-derate at SS and FF, so every path through a macro is an estimate, as are
+derate at SS and FF in the block's sign-off, so every path through a macro
+is an estimate, as are
 the macros' power and the IR drop of section 3.3. The kit draws no layout of
 the macros, so they are empty cells in the GDS, and the sign-off took them as
 their LEF pins in LVS and DRC. LVS and DRC at chip level will see them the
