@@ -16,7 +16,11 @@ severity, the fix now in the specification and the bench run or flow run that
 covers it. Rows R1 to R14 come from the first review. Rows C1 to C6 come from a
 second reading of the plan against the requirements. Rows D1 to D4 come from
 reading the signed-off layout, its views and the mutation survivors against
-the plan and the requirements. No requirement was eased.
+the plan and the requirements. No requirement was eased. Every bench run
+and check named in the last column ran and passed in the release run so5,
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release
+commit that the README names, except the early sign-off run of R14, which
+the CI makes on the placed design.
 
 .. list-table::
    :header-rows: 1

@@ -20,8 +20,9 @@ each copy face the receive PHYs.
 
 The behaviour at the ports is specified in the interface specification, and
 the floorplan, clocking and power grid are described in the implementation
-plan. The figures below come from run so2, the sign-off of the block at
-commit a9e3198, or from the floorplan, clock and view stages of that run.
+plan. The figures below come from run so5, the release run of the block at
+the commit named in the README, or from the floorplan, clock and view stages
+of that run.
 Coordinates are in um from the south-west corner of the block as drawn.
 
 2 Outline and pins
@@ -30,7 +31,7 @@ Coordinates are in um from the south-west corner of the block as drawn.
 2.1 Outline
 -----------
 
-The block is a rectangle twice as wide as it is high. Its figures in run so2
+The block is a rectangle twice as wide as it is high. Its figures in run so5
 are given in the following table.
 
 ================================  ======================================
@@ -65,7 +66,7 @@ Each lane's pins are spread evenly over the lane's span in bit order, with the
 lowest bit at the west end. The receive span of lane k holds ``rx_data[66k]``
 to ``rx_data[66k+65]`` and then ``rx_valid[k]``. The transmit span holds
 ``tx_data[66k]`` to ``tx_data[66k+65]``, ``tx_valid[k]`` and then
-``tx_phase[6k]`` to ``tx_phase[6k+5]``. The spans in run so2 are given in the
+``tx_phase[6k]`` to ``tx_phase[6k+5]``. The spans in run so5 are given in the
 following table as the x of the first and the last pin centre.
 
 ====  ========================  =========================
@@ -134,20 +135,20 @@ lies on a multiple of 0.048 um in x and y, because the outline height less
 ------------------
 
 The block routes signals on M2 to M7 and leaves M8 and M9 empty. The use of
-each layer and its routed wire length in run so2 are given in the following
+each layer and its routed wire length in run so5 are given in the following
 table.
 
 ======  ===================================================  ===========
 Layer   Use in the block                                     Wire (um)
 ======  ===================================================  ===========
 M1      cell pins, supply rails                              0
-M2      signals, supply rails                                96,051
-M3      signals                                              270,063
-M4      signals, west pins, macro supply stripes             135,181
-M5      signals, clock trunks, south and north pins,         295,035
+M2      signals, supply rails                                96,063
+M3      signals                                              269,182
+M4      signals, west pins, macro supply stripes             135,245
+M5      signals, clock trunks, south and north pins,         295,325
         supply straps at a pitch of 5.4 um
-M6      signals, clock trunks, supply straps at 10.8 um      113,905
-M7      signals, supply straps at 21.6 um that are the       204,342
+M6      signals, clock trunks, supply straps at 10.8 um      113,624
+M7      signals, supply straps at 21.6 um that are the       203,683
         block's supply pins
 M8, M9  not used                                             0
 ======  ===================================================  ===========
@@ -176,7 +177,7 @@ inside the west and east edges.
 The supplies are ``VDD`` and ``VSS``. Each is a set of 12 vertical stripes on
 M7, 0.544 um wide at a pitch of 21.6 um, running from y = 0.531 to
 y = 132.309. Each ``VSS`` stripe stands 1.088 um west of a ``VDD`` stripe.
-The stripes of run so2 are given in the following table by the x of their
+The stripes of run so5 are given in the following table by the x of their
 west edges.
 
 =======  =====  =======  ==========  =================  ==================
@@ -188,9 +189,9 @@ Net      Layer  Stripes  Width (um)  Westmost stripe x  Eastmost stripe x
 
 Below the pins the block's grid has rails on M1 and M2 and straps on M5 and
 M6, as the implementation plan, section 6.6, describes. The static IR drop
-is limited to 3% of the supply on each rail. Run so2 measured the drop of the
+is limited to 3% of the supply on each rail. Run so5 measured the drop of the
 block's own grid at 0.7 V with each M7 stripe held at the ideal supply along
-its whole length, at the workload power of 87.3 mW at TT (about 125 mA). The
+its whole length, at the workload power of 87.35 mW at TT (about 125 mA). The
 drops and the remainder that the chip's grid may take are given in the
 following table.
 
@@ -198,10 +199,10 @@ following table.
 Rail   Drop in block     Share of   Left for the    Worst point, copy A
                          3%         chip
 =====  ================  =========  ==============  ==========================
-VDD    17.3 mV (2.48%)   83%        3.7 mV (0.52%)  lane 4 low delay macro,
-                                                    (228.2, 45.4)
-VSS    18.8 mV (2.69%)   90%        2.2 mV (0.31%)  lane 5 low delay macro,
-                                                    (237.7, 45.0)
+VDD    13.9 mV (1.99%)   66%        7.1 mV (1.01%)  lane 1 low delay macro,
+                                                    (37.5, 45.4)
+VSS    14.4 mV (2.06%)   69%        6.6 mV (0.94%)  lane 1 low delay macro,
+                                                    (37.5, 45.0)
 =====  ================  =========  ==============  ==========================
 
 The chip's grid must hold every M7 stripe of both copies within these
@@ -231,7 +232,7 @@ Clock         Pin         Frequency    Period      Setup uncertainty  Hold uncer
 -------------------
 
 Each clock has a tree inside the block. The insertion delays from
-the pin at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in run so2 are given in
+the pin at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in run so5 are given in
 the following table. The ``clk_core`` figures come from the clock report on
 the final layout with its extracted wires, and those of the other two clocks
 from the sign-off timing.
@@ -239,11 +240,11 @@ from the sign-off timing.
 =========================================  =================  =================
 Figure                                     SS                 FF
 =========================================  =================  =================
-``clk_core``, port registers, mean         291.3 ps           179.2 ps
-``clk_core``, every register               307.1 to 326.4 ps  183.3 to 200.0 ps
-``clk_core``, every sink with the macros   285.3 to 326.4 ps  170.3 to 200.0 ps
-``clk_cfg``, mean arrival                  170.1 ps           103.8 ps
-``clk_ref``, mean arrival                  126.9 ps           77.9 ps
+``clk_core``, port registers, mean         291.8 ps           179.6 ps
+``clk_core``, every register               303.5 to 327.6 ps  181.6 to 200.9 ps
+``clk_core``, every sink with the macros   284.5 to 327.6 ps  168.4 to 200.9 ps
+``clk_cfg``, mean arrival                  169.8 ps           103.5 ps
+``clk_ref``, mean arrival                  125.8 ps           76.9 ps
 =========================================  =================  =================
 
 The chip's clock tree must balance the ``clk_core`` pin of each copy against
@@ -308,7 +309,7 @@ specified in the interface specification, section 8.
 The specification sets no minimum reset width. A reset is taken however
 short it is, and the domains then resume with every transfer between them
 taken exactly once. The testbench runs ``reset_core`` and ``reset_ref``,
-which passed in run so2, apply ``clk_core`` resets of 3 cycles and ``clk_ref``
+which passed in run so5, apply ``clk_core`` resets of 3 cycles and ``clk_ref``
 resets of one cycle.
 
 4.5 Register port
@@ -322,7 +323,7 @@ specification, sections 6 and 7, and its budgets are those of section 4.3.
 ======
 
 The block has 12 scan chains of SDFHx1 flops, and no chain crosses a clock.
-The chains of run so2 are given in the following table.
+The chains of run so5 are given in the following table.
 
 =======  ============  =============================  ======  ==============
 Chains   Clock         Contents                       Length  ``scan_out``
@@ -344,7 +345,7 @@ both are held at 0. In the shift mode all three clocks run at 100 MHz with
 ``scan_en`` and ``scan_mode`` at 1, and each scan port has 4,000 ps of the
 10,000 ps period outside the block, on the clock of its chain. The chain
 layout is described in the implementation plan, section 6.7. The scan shift
-simulation of run so2 (``make scan-sim``) shifted 2,235 cycles through every
+simulation of run so5 (``make scan-sim``) shifted 2,235 cycles through every
 chain at 100 MHz and passed.
 
 Only the functional mode and the shift mode are constrained and signed off.

@@ -262,13 +262,13 @@ Bits        Field
 4 Memories
 ==========
 
-The block holds 18 macros of the ASAP7 platform, listed in the following
-table.
+The six-lane block holds 14 macros of the ASAP7 platform, listed in the
+following table, and the eight lanes of the plan would hold 18.
 
 ================  ==================  =====  =============================================
 Wrapper           Macro               Count  Use
 ================  ==================  =====  =============================================
-``sram_256x34``   fakeram7_256x34     16     two per lane, 256 blocks with two tags
+``sram_256x34``   fakeram7_256x34     12     two per lane, 256 blocks with two tags
 ``sram_64x256``   fakeram7_64x256     2      bank A and bank B of the impairment program
 ================  ==================  =====  =============================================
 
@@ -394,36 +394,60 @@ net without an extracted wire, so a second round measures and tunes again
 on a new extraction.
 
 The latencies as built are given in the following table. They come from
-the clock report at SS and FF on the clock stage's database of the
-six-lane placement after timing repair, with wires estimated from the
-placement, so routed and extracted figures will differ.
+the clock report at SS and FF on the final routed layout of the release run
+so5, with the parasitics extracted from its wires. Min, max and mean are
+taken over the region's registers, and the macro column gives the mean of
+its two macro clock pins. Pads counts the buffers placed in front of the
+region's tree root to bring its register mean to the latest region's.
 
-=======  =========  ======  ========  ========  =========  ==========  ========  ====
-Region   Registers  Macros  Min, SS   Max, SS   Mean, SS   Macros, SS  Mean, FF  Pads
-=======  =========  ======  ========  ========  =========  ==========  ========  ====
-lane0    1,979      2       321.0 ps  323.4 ps  322.0 ps   297.4 ps    199.3 ps  1
-lane1    1,979      2       310.8 ps  314.0 ps  312.0 ps   286.8 ps    188.5 ps  1
-lane2    1,979      2       316.7 ps  321.2 ps  318.4 ps   293.4 ps    191.9 ps  2
-lane3    1,979      2       318.0 ps  321.7 ps  319.7 ps   294.9 ps    192.1 ps  2
-lane4    1,979      2       310.3 ps  315.3 ps  312.1 ps   287.1 ps    189.3 ps  1
-lane5    1,979      2       315.5 ps  320.3 ps  317.3 ps   292.5 ps    196.2 ps  1
-shared   906        2       307.1 ps  323.2 ps  313.1 ps   287.7 ps    191.0 ps  1
-ungated  28         0       317.6 ps  318.0 ps  317.8 ps   (none)      191.2 ps  6
-=======  =========  ======  ========  ========  =========  ==========  ========  ====
+=======  =========  ======  ========  ========  ========  ==========  ========  ========  ==========  ====
+Region   Registers  Macros  Min, SS   Max, SS   Mean, SS  Macros, SS  Min, FF   Max, FF   Mean, FF    Pads
+=======  =========  ======  ========  ========  ========  ==========  ========  ========  ==========  ====
+lane0    1,979      2       309.2 ps  318.6 ps  312.9 ps  287.7 ps    195.1 ps  200.9 ps  197.8 ps    0
+lane1    1,979      2       311.1 ps  318.7 ps  314.8 ps  289.8 ps    189.2 ps  193.9 ps  191.6 ps    1
+lane2    1,979      2       322.7 ps  327.6 ps  324.9 ps  300.0 ps    194.3 ps  197.6 ps  196.1 ps    2
+lane3    1,979      2       316.9 ps  323.8 ps  319.6 ps  295.3 ps    189.7 ps  193.2 ps  191.4 ps    1
+lane4    1,979      2       311.4 ps  318.2 ps  315.0 ps  290.6 ps    189.1 ps  194.5 ps  192.2 ps    1
+lane5    1,979      2       309.0 ps  318.7 ps  312.9 ps  288.4 ps    189.2 ps  194.5 ps  192.0 ps    1
+shared   906        2       303.5 ps  317.8 ps  310.1 ps  284.8 ps    181.6 ps  193.7 ps  186.8 ps    1
+ungated  28         0       307.5 ps  311.9 ps  309.9 ps  (none)      183.6 ps  188.0 ps  185.9 ps    6
+=======  =========  ======  ========  ========  ========  ==========  ========  ========  ==========  ====
 
-The same run is compared with the targets in the following table.
+The macro lead on the mean of the region's registers at SS is given in the
+following table, from the same report.
+
+=======  ==============
+Region   Lead, SS
+=======  ==============
+lane0    25.1 ps
+lane1    24.2 to 25.8 ps
+lane2    24.3 to 25.5 ps
+lane3    23.8 to 24.8 ps
+lane4    24.1 to 24.8 ps
+lane5    23.8 to 25.3 ps
+shared   24.9 to 25.6 ps
+=======  ==============
+
+The same run is compared with the targets in the following table. The
+port registers are the 862 registers that take or drive a port, and the
+enable slack is the worst over the seven gates.
 
 =====================================  ============  ============  ===============
 Figure                                 SS            FF            Target
 =====================================  ============  ============  ===============
-insertion, every register and macro    323.4 ps      201.5 ps      350 ps
-registers, die-wide                    16.3 ps       18.9 ps       50 ps
-all sinks                              36.9 ps       32.1 ps       80 ps
-macro lead on own region               24.2-25.7 ps  13.0-20.2 ps  25 ps +- 5 (SS)
+insertion, every register and macro    327.6 ps      200.9 ps      350 ps
+registers, die-wide                    24.1 ps       19.3 ps       50 ps
+all sinks                              43.1 ps       32.5 ps       80 ps
+macro lead on own region               23.8-25.8 ps  (none)        25 ps +- 5 (SS)
 regional gate outputs                  2.0 ps        1.1 ps        30 ps
-port registers from the mean           6.8 ps        8.3 ps        40 ps
-gate enable setup slack, worst         476.1 ps      (none)        0 ps
+port registers from their own mean     11.2 ps       7.1 ps        40 ps
+gate enable setup slack, worst         467.5 ps      (none)        0 ps
 =====================================  ============  ============  ===============
+
+The enable setup slack at each gate at SS is 509.1 ps (lane0), 511.6 ps
+(lane1), 513.5 ps (lane2), 510.3 ps (lane3), 509.7 ps (lane4), 508.0 ps
+(lane5) and 467.5 ps (shared), each from its register through its
+inverter, with one more buffer on the shared gate's enable.
 
 6 Floorplan
 ===========
@@ -476,7 +500,8 @@ Shared column               1      62.25
 Macro column                6      8.93 each
 Macro halo                  8      2.00 each
 Channel between regions     4      2.00 each
-Logic strip                 6      20.62 each
+Gap between paired macros   2      0.54 each
+Logic strip                 6      20.44 each
 ==========================  =====  ============
 
 Every row beside a macro must be at least 14 um long, since shorter rows get
@@ -610,11 +635,33 @@ clk_cfg and clk_ref domains and leakage then draw power. At least 90% of
 ``clk_core`` flops sit behind a regional gate, and standard-cell power in the
 idle case must be at most 15% of the workload's.
 
+The measured power of the final layout of the release run so5 is given in
+the following table, at TT (0.7 V, 25 C) with the activity of gate-level
+runs of the bench on the final netlist. The workload window is the
+``workload`` run's full-rate traffic, and the idle window is the ``idle``
+run's interval with every lane parked while the register port and the
+timebase run. The sign-off command gives 87.35 mW for the workload with
+the macros' figures added and every pin annotated from the same run.
+
+=========  ===================  ================  ==========
+Case       Window               Standard cells    Macros
+=========  ===================  ================  ==========
+workload   15,481 to 27,881 ns  37.455 mW         40.831 mW
+idle       3,033 to 7,433 ns    0.530 mW          1.805 mW
+=========  ===================  ================  ==========
+
+Idle standard-cell power is 1.41% of the workload's, against the limit of
+15%. Of the 12,808 ``clk_core`` registers, 12,780 (99.8%) sit behind the
+seven regional gates, and the 28 others are on the ungated branch. The
+macro column comes from the macros' typical-only views, and the activity
+comes from runs without cell delays, so glitch power is left out and every
+figure is an estimate.
+
 9 Test and measurement
 ======================
 
-Scan uses 12 chains. Chains 0 to 7 hold the lanes, 8 and 9 the shared
-``clk_core`` flops, 10 the ``clk_cfg`` flops and 11 the ``clk_ref`` flops, so
+Scan uses 12 chains. With six lanes, chains 0 to 5 hold the lanes, 6 to 9
+the shared ``clk_core`` flops, 10 the ``clk_cfg`` flops and 11 the ``clk_ref`` flops, so
 that no chain crosses a clock. Flops are swapped to SDFHx1 after the floorplan
 and stitched by location after global placement. The SDFHx1 has only an
 inverted output, so each chain inverts at every stage. The reset synchronizers

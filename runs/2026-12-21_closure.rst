@@ -32,15 +32,16 @@ straps across each macro's rails and fails below two, and its bad case,
 which has no straps, fails for that reason. The layout of run so2 fails the
 new check on 14 items.
 
-The drop was measured by the sign-off ``ir`` check alone (run pre_grid, on
-the new layout before its whole sign-off run). The workload and the macro
-power figures are those of so2.
+The drop was first measured by the sign-off ``ir`` check alone (run
+pre_grid) and then by the whole runs of section 8, with the same figures,
+at the same workload and macro power as so2. The worst point of both rails
+is now lane 1's lower macro.
 
 ==========  ==================  ==================
 Rail        so2                 new straps
 ==========  ==================  ==================
-VDD         2.48% (17.3 mV)     1.99%
-VSS         2.69% (18.8 mV)     2.06%
+VDD         2.48% (17.3 mV)     1.99% (13.9 mV)
+VSS         2.69% (18.8 mV)     2.06% (14.4 mV)
 ==========  ==================  ==================
 
 2 ECO on a routed miss
@@ -52,7 +53,8 @@ The finish stage of the new layout reported one slew miss of 2.0 ps with
 cells, routed 118 nets again with no router violation, and left final
 timing and limits with no miss. This is the first ECO round on a routed
 miss of the design itself, where before the stage had only met an injected
-violation.
+violation. Each whole run of section 8 repeated the same round from its
+clean checkout.
 
 3 Timing models and the view check
 ==================================
@@ -78,36 +80,42 @@ existing twelve runs. Each compares every output word against the reference
 model where the interface specification defines it, and each was seen to
 fail once on a planted fault, as the following table shows.
 
-==============================  ================  ==================================  ====================================
-Weakness                        Run               Check                               Planted fault that failed it
-==============================  ================  ==================================  ====================================
-CPRI step positions on lanes    ``steps``         three CPRI steps on every lane,     Z bit 7 flipped on lane 4 after its
-0, 3 and 5 only                                   rules keyed to all 24 position      steps
-                                                  bits on the first block after each
-                                                  step and the block 12 later
-RS-FEC rules on count bit 0     ``rsfec``         rule mask 0xFF00FF, rules aimed at  count bit 3 flipped after the steps
-only                                              counts 9 to 20
-no borrow of the hyperframe     ``steps``         each lane's first step goes back    no borrow until the next start
-count                                             across a hyperframe start, Z of
-                                                  the first block one lower
-eCPRI break and join on one     ``steps``         lanes 1 and 2 (west), 3 and 4       joined or broken frame keeping a
-lane                                              (east) break forward, break back    good FCS
-                                                  and join
-lane 5 landing words skipped    ``steps``         the model splits the lane at every  request taken 35 cycles late, window
-                                                  boundary in the landing window, and  limit 10 cycles, landing one block
-                                                  the bench keeps the choices that    too far back
-                                                  match, so every word is compared
-park with words in flight       ``idle``          lane 2 parked in mid-traffic at     fill count kept over a park, last
-untested                                          150 blocks, 17 bits: words up to    block kept in the shifter
-                                                  the stop compared, the 4 words in
-                                                  the pipeline and 150 blocks in the
-                                                  delay line never sent, then woken
-                                                  and compared as after reset
-``tx_data`` undefined while     every run         ``tx_data`` and ``tx_phase`` in     re-encoder block register reset to
-``tx_valid`` is low                               every cycle with ``tx_valid`` low,  0x200, transmit phase held over a
-                                                  by the table of the interface       park
-                                                  specification, section 3.5
-==============================  ================  ==================================  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 40 26
+
+   * - Weakness
+     - Run
+     - Check
+     - Planted fault that failed it
+   * - CPRI step positions checked on lanes 0, 3 and 5 only
+     - ``steps``
+     - three CPRI steps on every lane, with rules keyed to all 24 position bits on the first block after each step and on the block 12 later
+     - Z bit 7 flipped on lane 4 after its steps
+   * - RS-FEC rules checked on count bit 0 only
+     - ``rsfec``
+     - rule mask 0xFF00FF, rules aimed at counts 9 to 20
+     - count bit 3 flipped after the steps
+   * - no borrow of the hyperframe count
+     - ``steps``
+     - each lane's first step goes back across a hyperframe start, and Z of the first block after it is one lower
+     - no borrow until the next start
+   * - eCPRI break and join on one lane
+     - ``steps``
+     - lanes 1 and 2 (west) and 3 and 4 (east) break forward, break back and join
+     - joined or broken frame keeping a good FCS
+   * - lane 5 landing words skipped
+     - ``steps``
+     - the model splits the lane at every boundary in the landing window, and the bench keeps the choices that match, so every word is compared
+     - request taken 35 cycles late, window limit of 10 cycles, landing one block too far back
+   * - park with words in flight untested
+     - ``idle``
+     - lane 2 parked in mid-traffic at 150 blocks and 17 bits: words up to the stop compared, the 4 words in the pipeline and 150 blocks in the delay line never sent, then woken and compared as after reset
+     - fill count kept over a park, last block kept in the shifter
+   * - ``tx_data`` undefined while ``tx_valid`` is low
+     - every run
+     - ``tx_data`` and ``tx_phase`` in every cycle with ``tx_valid`` low, by the table of the interface specification, section 3.5
+     - re-encoder block register reset to 0x200, transmit phase held over a park
 
 The first version of the transmit-port table in the specification gave 0
 in two places where the design does otherwise: the cycle before the first
@@ -165,3 +173,223 @@ straps of each supply. Were it to grow again, the next steps would be
 straps on M5 at a finer pitch over the macro columns only, then wider M6
 straps. The chip's grid must still feed every M7 pin along its length, and
 the block's share of the 3% is given in the integration notes, section 3.3.
+
+6 Mutation draws
+================
+
+The mutation check was run under its default draw and under seeds 2 and 3,
+each drawing 30 mutants over all modules and 20 in control logic. The
+first seeded draws, with the bench of section 4 (commits 63b05f1 and
+94b48f6), left 12 survivors between them, 28 of 30 and 17 of 20 under
+seed 2 and 26 of 30 and 17 of 20 under seed 3. Tests were then added for every one that a
+port can see:
+
+* the first frame strobe after a ``clk_ref`` reset, with a ``ref_sync``
+  load in its cycle (timebase count reset to 1), run ``reset_ref``;
+* ``LANE_STATUS`` polled on a one-rule chain with no pass limit (pass
+  counter stuck), run ``impair``;
+* ``STAGE_INDEX`` read again after other local reads (index bit 4 lost),
+  run ``collide``;
+* gearbox violations on all six lanes with every ``LANE_GEARBOX`` read
+  (lane 2 count stuck), run ``lock``;
+* lane 1 stepped while its sent stream is locked but unsynced (sync flag
+  stuck), run ``idle``.
+
+The following table gives each draw's figures with the bench at the head
+commit. The bar is 26 of 30 and 14 of 20.
+
+=============  ============  ============  ==============================================
+Draw           All           Control       Survivors
+=============  ============  ============  ==============================================
+default        27 of 30      20 of 20      all #13, #19 and #27
+seed 2         29 of 30      18 of 20      all #28, control #105 and #114
+seed 3         28 of 30      18 of 20      all #15 and #17, control #91 and #107
+=============  ============  ============  ==============================================
+
+No port can see the remaining survivors, for these reasons:
+
+* all #13, #17 and #19 hold a regional gate's enable open. A parked lane is
+  held in clear by its own control, so only power changes, and the idle
+  power check is the check of these enables. With the shared gate held
+  open, a register access made while the shared clock would be stopped is
+  acknowledged one ``clk_cfg`` cycle earlier, which the specification
+  allows.
+* all #27 moves a bound of the aligner's slip shifter from 132 to 133. An
+  offset never exceeds 65, so no window bit above 130 is read and the
+  mutant is equivalent. The lock run now locks lane 3 at offset 64, loses
+  lock to 65 and slips back to 0, which a bound of 130 fails.
+* all #28 changes the program read data outside its capture state, which
+  only the replies to writes carry, and the register port drops read data
+  on a write's acknowledge.
+* control #105 reloads a step distance every cycle that the divider could
+  load once, and control #114 reloads the macro's read data, which the
+  macro holds until its next read. Neither changes a value that is used.
+* control #91 and #107 change the aligner's own position and position-valid
+  outputs, which the delay line does not use, since it rebuilds positions
+  on the read side.
+* all #15 lets a ``TB_LOAD`` reply that meets the ``clk_ref`` reset flag be
+  acknowledged during the reset instead of after the reload. The final
+  ``TB_LOAD`` value is the same, and the specification bounds neither
+  acknowledge, so no test was added.
+
+Each "no port" reason comes from reading the RTL and from a bench run with
+the mutant planted by hand, which passed. No proof of equivalence was run.
+The aim of two caught mutants above the bar is met by seeds 2 and 3 and
+not by the default draw, whose three survivors are among those above.
+
+7 Design-rule windows
+=====================
+
+The ``drc`` check cuts the die into 378 windows of about 10 um (27 columns
+and 14 rows) and runs the deck on 76 of them, drawn by the run's seed. The
+check was run alone, each with its own output folder, on the final layout
+of this work under further seeds, and scripts/drc_windows.py placed every
+window cut of those runs on the die's grid. The runs are given in the
+following table. Every one passed, with no marker outside the rules that
+stock blocks break.
+
+=============  =======  ===========  ===========  ================================
+Run            Verdict  Windows new  Drawn total  Markers in stock rules
+=============  =======  ===========  ===========  ================================
+so5 (default)  PASS     76           76           43279 in 13 rules
+seed 2         PASS     57           133          43116 in 10 rules
+seed 3         PASS     39           172          43111 in 12 rules
+seed 4         PASS     26           198          45523 in 11 rules
+seed 5         PASS     27           225          42082 in 12 rules
+seed 6         PASS     9            234          45114 in 13 rules
+seed 7         PASS     11           245          45283 in 11 rules
+seed 31        PASS     9            254          46453 in 10 rules
+=============  =======  ===========  ===========  ================================
+
+The windows drawn so far are mapped below, north row first, with the number
+of runs that drew each window and a dot for a window never drawn.
+
+.. code-block:: text
+
+   .221..3.251.2.13121.215124.
+   44233123.42....21323334.332
+   632232532..1..142241114.324
+   .3...233...2...1..33312.123
+   211.13423.....144.2321...31
+   33.122145..3..222.13311.112
+   151.24.42.11...33.44362.343
+   251.14233.21...22.33161.264
+   222.14233.12...1..2214..111
+   221.1434312.......22252.133
+   22..24212.23......43312.221
+   23.133211........22323...13
+   2324332112.....1.142..32222
+   442.12..31....1..141.34.44.
+
+Eight draws reached 254 of the 378 windows, and 124 were never drawn.
+Windows are not drawn evenly: the last three draws added only 9, 11 and 9
+new windows, where an even draw of 76 would add about 30. Of the 78 windows
+that lie mostly over a macro, only 19 were drawn, and 59 of the windows
+never drawn lie mostly over a macro, 25 of them over the two program banks
+in the shared column. The other 65 lie among the cells. Full coverage was
+therefore not reached, and at the rate of the last draws it would take far
+more runs than this work could make (each took 20 to 35 minutes beside the
+whole runs). The table of drawn windows is runs/drc_windows.csv, generated
+by scripts/drc_windows.py, which places each window cut of the runs on the
+die's grid by the centre of its vias and fails on a folder without cuts.
+Every run passed, so no marker outside the rules that stock blocks break
+was found in the 254 windows drawn.
+
+8 Sign-off at the head commit
+=============================
+
+Three whole sign-off runs judged the layout with the new straps, as the
+following table shows. Each is ``make signoff`` from a clean checkout, which
+builds every stage from the RTL, runs the sign-off command in full and then
+the project's own checks. All three built the same final database.
+
+=======  ========  ============  ===================  =========  ========  ======  ============================
+Run      Commit    Flags         Verdict              Setup ps   Hold ps   Power   Own checks
+=======  ========  ============  ===================  =========  ========  ======  ============================
+so3      94b48f6   (none)        PASS, 29 passed      +49.8      +9.3      87.35   all passed
+so4      5a701da   --record      PASS, 28 passed      +49.8      +9.3      87.35   all passed
+so5      212c8f1   --release     PASS, 29 passed      +49.8      +9.3      87.35   all passed
+=======  ========  ============  ===================  =========  ========  ======  ============================
+
+Setup and hold are the worst over both modes at SS and FF, and power is the
+workload's at TT in mW. Run so3 was made before the last bench additions of
+section 6, and its record check compared against the figures of run so2
+and passed. Run so4 wrote the figures in runs/signoff.csv. Run so5 is the
+release run. Its commit differs from that of so4 only in runs/signoff.csv
+and in tools/README.rst, which the build does not read, and its record
+check compared every figure with those of so4. The CI entry point
+(``.ci/run``, with an empty home folder) passed 9 of 9 steps on a clean
+checkout of the release commit. The before-and-after table against run so2
+follows.
+
+==========================  ===============  ===============
+Figure                      so2              so5
+==========================  ===============  ===============
+worst setup slack           +37.3 ps         +49.8 ps
+worst hold slack (FF)       +9.4 ps          +9.3 ps
+IR drop VDD                 2.48%            1.99%
+IR drop VSS                 2.69%            2.06%
+workload power, TT          87.32 mW         87.35 mW
+cell area                   12,388 um2       12,407 um2
+wire length                 1.1146 m         1.1131 m
+mutants, default draw       26/30, 19/20     27/30, 20/20
+coverage                    99.4%, 98.0%     99.4%, 98.2%
+clk_core insertion, SS      326.4 ps         327.6 ps
+all sinks, SS               41.1 ps          43.1 ps
+idle power share            1.42%            1.41%
+==========================  ===============  ===============
+
+The verdict lines of run so5 read:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  size         2 of 2 items passed, 79 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 124 s
+   PASS  bench        17 of 17 items passed, 129 s
+   PASS  placement    4 of 4 items passed, 195 s
+   PASS  coverage     3 of 3 items passed, 204 s
+   PASS  crossings    10 of 10 items passed, 328 s
+   PASS  equiv        6 of 6 items passed, 440 s
+   PASS  rtl          6 of 6 items passed, 765 s
+   PASS  gatesim      24 of 24 items passed, 790 s
+   PASS  grid         7 of 7 items passed, 808 s
+   PASS  lvs          7 of 7 items passed, 858 s
+   PASS  electrical   13 of 13 items passed, 1053 s
+   PASS  parasitics   3 of 3 items passed, 1058 s
+   PASS  macros       11 of 11 items passed, 1059 s
+   PASS  corners      11 of 11 items passed, 1065 s
+   PASS  slack        42 of 42 items passed, 1065 s
+   PASS  power        5 of 5 items passed, 1339 s
+   PASS  mutants      2 of 2 items passed, 1538 s
+   PASS  drc          3 of 3 items passed, 1619 s
+   PASS  ir           2 of 2 items passed, 1753 s
+   PASS  routing      5 of 5 items passed, 1759 s
+   PASS  clocks       22 of 22 items passed, 2753 s
+   PASS  constrained  19 of 19 items passed, 2753 s
+   PASS  exceptions   3 of 3 items passed, 2753 s
+   PASS  sdc          22 of 22 items passed, 2755 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS inkster_fhi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks in the same call summed up as follows:
+
+.. code-block:: text
+
+   check_floorplan: PASS
+   clock report: every target met                    (SS and FF)
+   PASS  gated share of clk_core registers: 99.8% (12780 of 12808 behind 7 gates, limit 90%)
+   PASS  SLVT share: 0.0% (0 of 85990 cells, limit 32%)
+   SCAN SIM PASS  12 chains, 13422 scan registers, every one in exactly one chain
+   IDLE POWER PASS  idle is 1.41% of the workload's standard-cell power, limit 15%
+   XPROP PASS
+   VIEWS PASS
+
+The goals are the sustained rate (2,640 cycles per 1,000 blocks, at most
+2,640), the latency (14 cycles, at most 16) and the outline (35,293 um2, at
+most 35,300).

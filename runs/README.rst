@@ -24,6 +24,7 @@ lane macros apart           route        +14.2     0         +11.2     0        
 lane and bank macros apart  finish       +31.1     0         +10.5     0         0      -
 port buffers, macro lead    finish       +20.1     0         +9.8      0         0      20,138 um2, 58%
 M2 signals, lead rounds     finish       +27.8     0         +10.4     0         0      -
+M5 straps across macros     finish, ECO  +44.7     0         +11.6     0         0      20,175 um2, 58%
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
 The records beside this table give the cause and fix of each change.
