@@ -48,6 +48,11 @@ set_dont_use {
 # Packages first, fhi_pkg ahead of the others
 set packages [concat rtl/fhi_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*_pkg.sv] rtl/fhi_pkg.sv]]]
 set sources  [concat $packages [lsort [lsearch -all -inline -not [glob rtl/*.sv] *_pkg.sv]]]
+
+# The resets are named, since many registers now take none and synthesis
+# then no longer finds the reset ports by their use
+set_reset_inputs {rst_core_n rst_ref_n rst_cfg_n}
+
 if {$num_lanes eq ""} {
   read_rtl -top inkster_fhi {*}$sources
 } else {
