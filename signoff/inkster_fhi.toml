@@ -113,3 +113,17 @@ scheme = "reset"
 from   = ["rst_cfg_n"]
 to     = ["u_shared.u_cdc.u_reset_cfg.stage1", "u_shared.u_cdc.u_reset_cfg.stage2"]
 reason = "asynchronous assert, release through two stages in clk_cfg"
+
+# ---------------------------------------------------------------------------
+# Goals of release 1.1
+# ---------------------------------------------------------------------------
+# Outline of the release 1.1 netlist: a 2:1 die at 54% starting utilization
+# (core 257.04 x 128.52 um, die 259.20 x 129.60 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 33600
+
+# Top of the specification's cell estimate, with six lanes
+[[goal]]
+figure = "synth_cells"
+max    = 55000
