@@ -85,6 +85,10 @@ Code   Mode      Stream
 3      (CPRI)    acts as code 0
 =====  ========  =========================================================================
 
+``LANE_CTRL.mode`` and ``bf_blocks`` are written while the lane is parked.
+After a change of either while the lane is awake, its transmitted stream is
+not defined until it parks again.
+
 3.2 Receive gearbox rule
 ------------------------
 

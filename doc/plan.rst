@@ -22,8 +22,10 @@ complete the block.
 The lane count is set by the parameter ``NUM_LANES``. The specification
 accepts 6 to 8 lanes and asks for the count nearest 50,000 cells at the first
 synthesis. Six lanes gave 72,728 cells and eight gave 95,216, so the block
-has six lanes, 14 macros and seven regional gates. Every script takes the
-lane count from the netlist.
+has six lanes, 14 macros and seven regional gates. Release 1.1 applies the
+register rule of section 5.4 and has 63,666 cells with six lanes, 73,961
+with seven and 83,368 with eight, so six lanes stay nearest 50,000. Every
+script takes the lane count from the netlist.
 
 The behaviour at the ports and registers is specified in the interface
 specification (doc/interface.rst). This plan gives the structure that carries
@@ -53,10 +55,30 @@ Instance          Module               Function
 ``u_control``     ``lane_control``     park and wake sequence, counters, status select
 ================  ===================  ===========================================================
 
-While ``active`` is 0 every lane unit holds the state that reset gives it and
-drives its valid output low. The lane control leaves ``active`` low during
-reset, while parked, and for a few cycles after each wake, so that a wake
-behaves as a reset of the lane's pipe.
+While ``active`` is 0 every lane unit holds its control state at the value
+that reset gives it and drives its valid output low. Data registers take no
+reset (section 5.4), and every reader qualifies them by a valid bit. The
+lane control leaves ``active`` low during reset, while parked, and for a
+few cycles after each wake, so that a wake behaves as a reset of the lane's
+pipe.
+
+The cells of each unit in the release 1.1 netlist are given in the
+following table, against the budget of the first plan.
+
+================  ==============  ======  ================
+Unit              Cells per lane  Budget  Registers a lane
+================  ==============  ======  ================
+``u_aligner``     1,651           1,250   408
+``u_delay``       1,019           1,250   221
+``u_impair``      1,258           1,000   371
+``u_reencode``    4,047           3,100   588
+``u_shift``       904             -       212
+``u_control``     423             150     104
+================  ==============  ======  ================
+
+The shifter's budget was part of the delay line's. The shared units and the
+top level add 7,850 cells, so the block has 63,666 cells and 12,972
+registers at synthesis.
 
 2.2 Pipeline
 ------------
@@ -352,9 +374,31 @@ open, so that synchronous resets reach every region.
 ----------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. Every other flop has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. The reset synchronizers
-stay out of the scan chains.
+synchronizer in its own domain. The other flops that take a reset take it
+synchronously, because no ASAP7 scan flop has an asynchronous one. The
+reset synchronizers stay out of the scan chains.
+
+A register keeps its synchronous clear where the interface specification
+gives a value after reset at a port or in a register, or where control
+logic reads it before it first writes it. A register whose content is
+qualified by a valid bit or a state takes no reset, and it loads in every
+cycle unless a later cycle reads the held value. The rule matters for size
+because DFFHQNx1, the only ASAP7 flop with a scan twin, has an inverted
+output alone. A plain register maps to the flop, and synthesis takes the
+inversion into the logic behind it, while a holding register also needs a
+hold multiplexer and an inverter for its feedback. The register kinds of
+the two releases are given in the following table, as synthesis names
+them.
+
+=================  ======  ======
+Register kind      1.0     1.1
+=================  ======  ======
+plain              64      3,795
+load enable        310     2,764
+clear              4,570   2,741
+clear and enable   8,478   3,666
+asynchronous       6       6
+=================  ======  ======
 
 5.5 Trunk and trees as built
 ----------------------------
@@ -460,22 +504,23 @@ first floorplan so that the standard cells, counted at the area of their scan
 twins, and the macros take 54% of it. Its height is rounded up to a pair of
 rows (0.54 um), and the die adds 0.54 um below and above the core and 1.08 um
 beside it, so that die and core both keep the 2:1 outline. The figures from
-the floorplan stage of the six-lane netlist (71,887 cells) are given in the
-following table.
+the floorplan stage of the release 1.1 netlist (63,666 cells) are given in
+the following table.
 
 ==================================  ====================
 Figure                              Value
 ==================================  ====================
-Cells after the scan swap           11,106.8 um2
+Cells after the scan swap           10,179.2 um2
 Macros (12 x 375.1, 2 x 1,556.1)    7,612.9 um2
-Core needed at 54%                  34,666 um2
-Core                                263.52 x 131.76 um
-Die                                 265.68 x 132.84 um
+Core needed at 54%                  32,948 um2
+Core                                257.04 x 128.52 um
+Die                                 259.20 x 129.60 um
 Utilization at the first floorplan  53.9%
 ==================================  ====================
 
-The same rule gives a core of 297.00 x 148.50 um for eight lanes (95,216
-cells, 14,690.9 um2 of cells and 9,113.2 um2 of macros).
+Release 1.0 had a die of 265.68 x 132.84 um for 72,728 cells. The same rule
+gives a core of 289.44 x 144.72 um for eight lanes of the release 1.1 RTL
+(83,368 cells, 13,394.3 um2 of cells and 9,113.2 um2 of macros).
 
 6.2 Lane columns
 ----------------
@@ -487,7 +532,7 @@ macros, which face west (R0). An odd lane's strip is east of its macros,
 which face east (MY), so the macros of a pair stand back to back and both die
 edges border logic strips. The two macros of a lane are stacked, ``u_ram_lo``
 below ``u_ram_hi`` (84 um), in the middle of the core height. This leaves
-south and north bands of about 24 um for the receive side and the transmit
+south and north bands of about 22 um for the receive side and the transmit
 side.
 
 The core width is shared out as the following table shows, and each strip
@@ -501,7 +546,7 @@ Macro column                6      8.93 each
 Macro halo                  8      2.00 each
 Channel between regions     4      2.00 each
 Gap between paired macros   2      0.54 each
-Logic strip                 6      20.44 each
+Logic strip                 6      19.36 each
 ==========================  =====  ============
 
 Every row beside a macro must be at least 14 um long, since shorter rows get
@@ -509,7 +554,7 @@ no tap. Where a lone lane's macros border the shared column, the column
 widens to 33.25 + 2 x (2 + 14 + 0.5 - 2) = 62.25 um. The rows between those
 macros and the program banks, channel included, then reach 14 um with 0.5 um
 for snapping. With eight lanes the column is 45 um and the strips are
-19.57 um.
+18.36 um.
 
 6.3 Shared column
 -----------------
