@@ -46,7 +46,13 @@ set row_pair  [expr {2 * $row_height}]
 set core_h    [expr {ceil(sqrt($core_area * $core_aspect) / $row_pair) * $row_pair}]
 set core_w    [expr {$core_h / $core_aspect}]
 set die_w     [expr {$core_w + 2 * $core_margin_x}]
-set die_h     [expr {$core_h + 2 * $core_margin_y}]
+
+# The height less one pin width must be a whole number of M4 pitches, so
+# that the west pins stay on the M4 tracks in a copy mirrored about the x
+# axis. Any extra height goes above the core.
+set pin_pitch_y 0.048
+set pin_width   0.024
+set die_h [expr {ceil(($core_h + 2 * $core_margin_y - $pin_width) / $pin_pitch_y - 1e-6) * $pin_pitch_y + $pin_width}]
 
 initialize_floorplan \
   -site      $site_name \
@@ -54,7 +60,7 @@ initialize_floorplan \
   -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_w}] [expr {$core_margin_y + $core_h}]]
 source $tracks_file
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_w $core_h $die_w $die_h [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
 
 # ---------------------------------------------------------------------------

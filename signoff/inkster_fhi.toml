@@ -118,7 +118,7 @@ reason = "asynchronous assert, release through two stages in clk_cfg"
 # Goals of release 1.1
 # ---------------------------------------------------------------------------
 # Outline of the release 1.1 netlist: a 2:1 die at 54% starting utilization
-# (core 257.04 x 128.52 um, die 259.20 x 129.60 um)
+# (core 257.04 x 128.52 um, die 259.200 x 129.624 um)
 [[goal]]
 figure = "die_area_um2"
 max    = 33600
