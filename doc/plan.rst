@@ -503,7 +503,10 @@ The die is a rectangle twice as wide as it is high. The core is sized at the
 first floorplan so that the standard cells, counted at the area of their scan
 twins, and the macros take 54% of it. Its height is rounded up to a pair of
 rows (0.54 um), and the die adds 0.54 um below and above the core and 1.08 um
-beside it, so that die and core both keep the 2:1 outline. The figures from
+beside it, so that die and core both keep the 2:1 outline. The die height
+less a pin width (0.024 um) must be a whole number of M4 pitches (0.048 um),
+so that the west pins stay on their tracks in a copy mirrored about the x
+axis, and any height needed for that is added above the core. The figures from
 the floorplan stage of the release 1.1 netlist (63,666 cells) are given in
 the following table.
 
@@ -514,7 +517,7 @@ Cells after the scan swap           10,179.2 um2
 Macros (12 x 375.1, 2 x 1,556.1)    7,612.9 um2
 Core needed at 54%                  32,948 um2
 Core                                257.04 x 128.52 um
-Die                                 259.20 x 129.60 um
+Die                                 259.200 x 129.624 um
 Utilization at the first floorplan  53.9%
 ==================================  ====================
 

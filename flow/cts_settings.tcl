@@ -31,7 +31,7 @@ set tree_root_cell      BUFx16f_ASAP7_75t_$clock_vt
 
 # Regional trees: registers and span in um of a leaf cluster, and the
 # longest wire between two tree buffers in um
-set tree_cluster_size   30
+set tree_cluster_size   50
 set tree_cluster_span   40
 set tree_buffer_reach   100
 
