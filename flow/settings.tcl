@@ -129,11 +129,11 @@ set rail_width    0.018
 
 set m5_width      0.12
 set m5_spacing    0.072
-set m5_pitch      5.4
-# Puts two VDD and two VSS straps fully across the M4 rails of every 256x34
-# macro. The pin placement's track offset had hidden this setting, so the
-# straps stood at 0.012, where the even lanes' macros got one pair and lane
-# 5's second VSS strap overlapped its rails by 24 nm, too little for a via.
+# At this pitch two VDD and two VSS straps lie fully across the M4 rails of
+# every 256x34 macro (8.83 um between the rail ends) at any macro position.
+# At 5.4 um that held only for some offsets, which the release 1.1 outline
+# moved, and four macros got one strap of each supply.
+set m5_pitch      4.32
 set m5_offset     2.04
 
 set m6_width      0.288
