@@ -191,3 +191,54 @@ the CI makes on the placed design.
      - The interface specification states that every word sent before the
        stop is the unparked stream's and that the rest are discarded.
      - bench ``idle`` (park in mid-traffic on lane 2)
+
+2 Resets and parking at release 1.1
+===================================
+
+Release 1.1 takes the clear off every register whose content a valid bit
+or a state qualifies, and the hold off those that no later cycle reads
+(plan section 5.4). The reason for reopening the RTL was the cell census
+of the release 1.0 netlist and the record "First synthesis and the lane
+count", as the run record "Cell and power recovery for release 1.1" gives.
+The rows that rest on resets and parking were judged again against the
+release 1.1 RTL, as the following table gives. Each named bench run passed
+in run so8, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of the release 1.1 commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 34
+
+   * - Row
+     - Release 1.1
+     - Covered by
+   * - R7
+     - The crossing registers and their clears are unchanged; the transfer
+       buses that lost their clears are read only after the toggle changes.
+     - bench ``reset_core``, ``reset_cfg``, ``reset_ref``
+   * - R8
+     - Both copies of the lane settings keep their clears and holds, since
+       the register map gives their reset values and a reload reads them.
+     - bench ``collide``
+   * - C1
+     - The rule slots no longer clear their contents. A wake clears both
+       slots' valid bits, and a slot is read only while valid, so no old
+       rule is applied.
+     - bench ``collide``
+   * - C5
+     - The count of blocks written since the wake keeps its clear. The read
+       block, addresses and fill checks load every cycle and are masked by
+       the lock and fill checks until the first block is read.
+     - bench ``collide`` (wake at a delay of 200)
+   * - C6
+     - Unchanged: the reset levels and their acknowledges keep their clears.
+     - bench ``reset_core`` (a reset of 3 cycles)
+   * - D3
+     - The re-encoder's output word lost its clear. The shifter holds
+       ``tx_data`` at 0 from a reset until the cycle before the first word,
+       by a flag of its own, so the table of transmit outputs holds.
+     - bench, every run (transmit port check)
+   * - D4
+     - The words in flight are discarded by the valid bits, which keep their
+       clears; the data registers that lost theirs are never sent alone.
+     - bench ``idle`` (park in mid-traffic on lane 2)

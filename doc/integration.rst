@@ -20,9 +20,9 @@ each copy face the receive PHYs.
 
 The behaviour at the ports is specified in the interface specification, and
 the floorplan, clocking and power grid are described in the implementation
-plan. The figures below come from run so5, the release run of the block at
-the commit named in the README, or from the floorplan, clock and view stages
-of that run.
+plan. The figures below come from run so8, the release 1.1 run of the block
+at the commit named in the README, or from the floorplan, clock and view
+stages of that run.
 Coordinates are in um from the south-west corner of the block as drawn.
 
 2 Outline and pins
@@ -31,17 +31,17 @@ Coordinates are in um from the south-west corner of the block as drawn.
 2.1 Outline
 -----------
 
-The block is a rectangle twice as wide as it is high. Its figures in run so5
+The block is a rectangle twice as wide as it is high. Its figures in run so8
 are given in the following table.
 
 ================================  ======================================
 Figure                            Value
 ================================  ======================================
-Outline (die)                     265.68 x 132.84 um
-Core                              263.52 x 131.76 um
+Outline (die)                     259.200 x 129.624 um
+Core                              257.04 x 128.52 um
 Core origin                       (1.08, 0.54) um
 Macros                            12 fakeram7_256x34, 2 fakeram7_64x256
-Utilization of the final layout   58.1%
+Utilization of the final layout   58.0%
 Signal pins                       956
 ================================  ======================================
 
@@ -57,8 +57,8 @@ Pins                           Edge   Layer  Count  Placement
 ``rx_data``, ``rx_valid``      south  M5     402    by lane, west to east
 ``tx_data``, ``tx_valid``,     north  M5     438    by lane, west to east
 ``tx_phase``
-``clk_core``                   south  M5     1      x = 132.83, middle of the edge
-reset, register port,          west   M4     115    y = 14.17 to 118.67
+``clk_core``                   south  M5     1      x = 129.61, middle of the edge
+reset, register port,          west   M4     115    y = 13.84 to 115.74
 timebase and scan pins
 =============================  =====  =====  =====  ==================================
 
@@ -66,25 +66,25 @@ Each lane's pins are spread evenly over the lane's span in bit order, with the
 lowest bit at the west end. The receive span of lane k holds ``rx_data[66k]``
 to ``rx_data[66k+65]`` and then ``rx_valid[k]``. The transmit span holds
 ``tx_data[66k]`` to ``tx_data[66k+65]``, ``tx_valid[k]`` and then
-``tx_phase[6k]`` to ``tx_phase[6k+5]``. The spans in run so5 are given in the
+``tx_phase[6k]`` to ``tx_phase[6k+5]``. The spans in run so8 are given in the
 following table as the x of the first and the last pin centre.
 
 ====  ========================  =========================
 Lane  Receive, south edge (um)  Transmit, north edge (um)
 ====  ========================  =========================
-0     1.31 to 31.45             1.31 to 31.50
-1     33.90 to 64.14            33.90 to 64.14
-2     66.59 to 99.47            66.59 to 99.47
-3     166.24 to 199.07          166.19 to 199.12
-4     201.56 to 231.76          201.52 to 231.76
-5     234.20 to 264.35          234.20 to 264.40
+0     1.31 to 30.40             1.26 to 30.40
+1     32.84 to 61.98            32.80 to 61.98
+2     64.43 to 96.25            64.43 to 96.25
+3     162.97 to 194.75          162.92 to 194.80
+4     197.24 to 226.33          197.20 to 226.38
+5     228.78 to 257.92          228.78 to 257.92
 ====  ========================  =========================
 
 Lanes 0 to 2 stand west of the shared column and lanes 3 to 5 east of it.
-No lane pin lies between x = 99.47 and x = 166.19, and ``clk_core`` enters
+No lane pin lies between x = 96.25 and x = 162.92, and ``clk_core`` enters
 in the middle of that gap.
 
-The west pins stand at an equal pitch of about 0.92 um. From south to north
+The west pins stand at an equal pitch of about 0.89 um. From south to north
 they come in the following order:
 
 * ``rst_core_n``, ``rst_ref_n``, ``rst_cfg_n``
@@ -125,8 +125,9 @@ SYMMETRY X added to the abstract before it accepts copy B.
 The pins lie on the kit's M4 and M5 tracks (offset 0.012 um, pitch 0.048 um).
 They stay on those tracks in either orientation when the origin of a copy
 lies on a multiple of 0.048 um in x and y, because the outline height less
-0.024 um is a whole number of M4 pitches. In copy B the y of a west pin is
-132.84 less its y in copy A.
+0.024 um is a whole number of M4 pitches, which the floorplan script keeps
+by adding any height needed above the core. In copy B the y of a west pin is
+129.624 less its y in copy A.
 
 3 Layers, keep-out and supply
 =============================
@@ -135,20 +136,20 @@ lies on a multiple of 0.048 um in x and y, because the outline height less
 ------------------
 
 The block routes signals on M2 to M7 and leaves M8 and M9 empty. The use of
-each layer and its routed wire length in run so5 are given in the following
+each layer and its routed wire length in run so8 are given in the following
 table.
 
 ======  ===================================================  ===========
 Layer   Use in the block                                     Wire (um)
 ======  ===================================================  ===========
 M1      cell pins, supply rails                              0
-M2      signals, supply rails                                96,063
-M3      signals                                              269,182
-M4      signals, west pins, macro supply stripes             135,245
-M5      signals, clock trunks, south and north pins,         295,325
-        supply straps at a pitch of 5.4 um
-M6      signals, clock trunks, supply straps at 10.8 um      113,624
-M7      signals, supply straps at 21.6 um that are the       203,683
+M2      signals, supply rails                                86,850
+M3      signals                                              250,554
+M4      signals, west pins, macro supply stripes             127,003
+M5      signals, clock trunks, south and north pins,         267,163
+        supply straps at a pitch of 4.32 um
+M6      signals, clock trunks, supply straps at 10.8 um      107,866
+M7      signals, supply straps at 21.6 um that are the       189,358
         block's supply pins
 M8, M9  not used                                             0
 ======  ===================================================  ===========
@@ -176,8 +177,8 @@ inside the west and east edges.
 
 The supplies are ``VDD`` and ``VSS``. Each is a set of 12 vertical stripes on
 M7, 0.544 um wide at a pitch of 21.6 um, running from y = 0.531 to
-y = 132.309. Each ``VSS`` stripe stands 1.088 um west of a ``VDD`` stripe.
-The stripes of run so5 are given in the following table by the x of their
+y = 129.069. Each ``VSS`` stripe stands 1.088 um west of a ``VDD`` stripe.
+The stripes of run so8 are given in the following table by the x of their
 west edges.
 
 =======  =====  =======  ==========  =================  ==================
@@ -189,9 +190,9 @@ Net      Layer  Stripes  Width (um)  Westmost stripe x  Eastmost stripe x
 
 Below the pins the block's grid has rails on M1 and M2 and straps on M5 and
 M6, as the implementation plan, section 6.6, describes. The static IR drop
-is limited to 3% of the supply on each rail. Run so5 measured the drop of the
+is limited to 3% of the supply on each rail. Run so8 measured the drop of the
 block's own grid at 0.7 V with each M7 stripe held at the ideal supply along
-its whole length, at the workload power of 87.35 mW at TT (about 125 mA). The
+its whole length, at the workload power of 87.03 mW at TT (about 124 mA). The
 drops and the remainder that the chip's grid may take are given in the
 following table.
 
@@ -199,15 +200,15 @@ following table.
 Rail   Drop in block     Share of   Left for the    Worst point, copy A
                          3%         chip
 =====  ================  =========  ==============  ==========================
-VDD    13.9 mV (1.99%)   66%        7.1 mV (1.01%)  lane 1 low delay macro,
-                                                    (37.5, 45.4)
-VSS    14.4 mV (2.06%)   69%        6.6 mV (0.94%)  lane 1 low delay macro,
-                                                    (37.5, 45.0)
+VDD    12.5 mV (1.78%)   59%        8.5 mV (1.22%)  lane 1 low delay macro,
+                                                    (36.4, 43.7)
+VSS    13.7 mV (1.96%)   65%        7.3 mV (1.04%)  lane 5 low delay macro,
+                                                    (232.3, 43.3)
 =====  ================  =========  ==============  ==========================
 
 The chip's grid must hold every M7 stripe of both copies within these
 remainders along its whole length, with both copies at the workload at once.
-In copy B the worst points lie at y = 87.5 and y = 87.9. The macros' power
+In copy B the worst points lie at y = 85.9 and y = 86.3. The macros' power
 comes from their Liberty views, so these drops are estimates.
 
 4 Clocks, resets and register port
@@ -232,7 +233,7 @@ Clock         Pin         Frequency    Period      Setup uncertainty  Hold uncer
 -------------------
 
 Each clock has a tree inside the block. The insertion delays from
-the pin at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in run so5 are given in
+the pin at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in run so8 are given in
 the following table. The ``clk_core`` figures come from the clock report on
 the final layout with its extracted wires, and those of the other two clocks
 from the sign-off timing.
@@ -240,11 +241,11 @@ from the sign-off timing.
 =========================================  =================  =================
 Figure                                     SS                 FF
 =========================================  =================  =================
-``clk_core``, port registers, mean         291.8 ps           179.6 ps
-``clk_core``, every register               303.5 to 327.6 ps  181.6 to 200.9 ps
-``clk_core``, every sink with the macros   284.5 to 327.6 ps  168.4 to 200.9 ps
-``clk_cfg``, mean arrival                  169.8 ps           103.5 ps
-``clk_ref``, mean arrival                  125.8 ps           76.9 ps
+``clk_core``, port registers, mean         280.3 ps           174.9 ps
+``clk_core``, every register               290.1 to 314.1 ps  177.1 to 194.1 ps
+``clk_core``, every sink with the macros   273.8 to 314.1 ps  164.1 to 194.1 ps
+``clk_cfg``, mean arrival                  148.0 ps           88.8 ps
+``clk_ref``, mean arrival                  125.9 ps           78.1 ps
 =========================================  =================  =================
 
 The chip's clock tree must balance the ``clk_core`` pin of each copy against
@@ -309,7 +310,7 @@ specified in the interface specification, section 8.
 The specification sets no minimum reset width. A reset is taken however
 short it is, and the domains then resume with every transfer between them
 taken exactly once. The testbench runs ``reset_core`` and ``reset_ref``,
-which passed in run so5, apply ``clk_core`` resets of 3 cycles and ``clk_ref``
+which passed in run so8, apply ``clk_core`` resets of 3 cycles and ``clk_ref``
 resets of one cycle.
 
 4.5 Register port
@@ -323,20 +324,21 @@ specification, sections 6 and 7, and its budgets are those of section 4.3.
 ======
 
 The block has 12 scan chains of SDFHx1 flops, and no chain crosses a clock.
-The chains of run so5 are given in the following table.
+The chains of run so8 are given in the following table.
 
 =======  ============  =============================  ======  ==============
 Chains   Clock         Contents                       Length  ``scan_out``
 =======  ============  =============================  ======  ==============
-0 to 5   ``clk_core``  lanes 0 to 5, one per chain    1,979   complement
-6 to 9   ``clk_core``  other ``clk_core`` flops       233     complement
+0 to 5   ``clk_core``  lanes 0 to 5, one per chain    1,904   true
+6, 8     ``clk_core``  other ``clk_core`` flops       231     complement
+7, 9     ``clk_core``  other ``clk_core`` flops       232     true
 10       ``clk_cfg``   ``clk_cfg`` flops              536     true
 11       ``clk_ref``   ``clk_ref`` flops              80      true
 =======  ============  =============================  ======  ==============
 
 The SDFHx1 has only an inverted output, so each stage inverts and a chain of
 odd length returns the complement of what was shifted in. The chains hold
-13,422 flops. The six flops of the reset synchronizers have an asynchronous
+12,966 flops. The six flops of the reset synchronizers have an asynchronous
 reset and stay out of the chains.
 
 ``scan_en`` selects the scan input of every flop, and ``scan_mode`` opens
@@ -345,7 +347,7 @@ both are held at 0. In the shift mode all three clocks run at 100 MHz with
 ``scan_en`` and ``scan_mode`` at 1, and each scan port has 4,000 ps of the
 10,000 ps period outside the block, on the clock of its chain. The chain
 layout is described in the implementation plan, section 6.7. The scan shift
-simulation of run so5 (``make scan-sim``) shifted 2,235 cycles through every
+simulation of run so8 (``make scan-sim``) shifted 2,160 cycles through every
 chain at 100 MHz and passed.
 
 Only the functional mode and the shift mode are constrained and signed off.

@@ -78,7 +78,8 @@ Unit              Cells per lane  Budget  Registers a lane
 
 The shifter's budget was part of the delay line's. The shared units and the
 top level add 7,850 cells, so the block has 63,666 cells and 12,972
-registers at synthesis.
+registers at synthesis (63,652 cells as the sign-off size check counts
+them).
 
 2.2 Pipeline
 ------------
@@ -420,7 +421,7 @@ The trunk nets carry a rule of double width and spacing and are routed on
 M5 and M6 by the clock layer range of the router.
 
 Each region's tree is built from the end of its trunk alone, with leaf
-clusters of at most 30 registers within 40 um. Near regions and regions
+clusters of at most 50 registers within 40 um. Near regions and regions
 with shallower trees are then padded in front of their tree's root buffer
 until the middle of their register arrivals lies within 3 ps of the latest
 region. Macro clock pins are kept out of the tree. Each hangs on the net
@@ -438,8 +439,8 @@ net without an extracted wire, so a second round measures and tunes again
 on a new extraction.
 
 The latencies as built are given in the following table. They come from
-the clock report at SS and FF on the final routed layout of the release run
-so5, with the parasitics extracted from its wires. Min, max and mean are
+the clock report at SS and FF on the final routed layout of the release 1.1
+run so8, with the parasitics extracted from its wires. Min, max and mean are
 taken over the region's registers, and the macro column gives the mean of
 its two macro clock pins. Pads counts the buffers placed in front of the
 region's tree root to bring its register mean to the latest region's.
@@ -447,14 +448,14 @@ region's tree root to bring its register mean to the latest region's.
 =======  =========  ======  ========  ========  ========  ==========  ========  ========  ==========  ====
 Region   Registers  Macros  Min, SS   Max, SS   Mean, SS  Macros, SS  Min, FF   Max, FF   Mean, FF    Pads
 =======  =========  ======  ========  ========  ========  ==========  ========  ========  ==========  ====
-lane0    1,979      2       309.2 ps  318.6 ps  312.9 ps  287.7 ps    195.1 ps  200.9 ps  197.8 ps    0
-lane1    1,979      2       311.1 ps  318.7 ps  314.8 ps  289.8 ps    189.2 ps  193.9 ps  191.6 ps    1
-lane2    1,979      2       322.7 ps  327.6 ps  324.9 ps  300.0 ps    194.3 ps  197.6 ps  196.1 ps    2
-lane3    1,979      2       316.9 ps  323.8 ps  319.6 ps  295.3 ps    189.7 ps  193.2 ps  191.4 ps    1
-lane4    1,979      2       311.4 ps  318.2 ps  315.0 ps  290.6 ps    189.1 ps  194.5 ps  192.2 ps    1
-lane5    1,979      2       309.0 ps  318.7 ps  312.9 ps  288.4 ps    189.2 ps  194.5 ps  192.0 ps    1
-shared   906        2       303.5 ps  317.8 ps  310.1 ps  284.8 ps    181.6 ps  193.7 ps  186.8 ps    1
-ungated  28         0       307.5 ps  311.9 ps  309.9 ps  (none)      183.6 ps  188.0 ps  185.9 ps    6
+lane0    1,904      2       295.8 ps  304.1 ps  300.4 ps  275.1 ps    187.3 ps  194.1 ps  191.2 ps    0
+lane1    1,904      2       304.2 ps  310.8 ps  307.8 ps  282.8 ps    186.1 ps  192.3 ps  189.7 ps    1
+lane2    1,904      2       303.1 ps  312.0 ps  307.1 ps  281.8 ps    182.1 ps  190.5 ps  186.5 ps    1
+lane3    1,904      2       303.6 ps  314.1 ps  308.8 ps  283.8 ps    181.4 ps  193.0 ps  186.8 ps    2
+lane4    1,904      2       300.9 ps  308.9 ps  304.1 ps  279.4 ps    184.7 ps  191.1 ps  187.6 ps    1
+lane5    1,904      2       295.9 ps  303.7 ps  299.3 ps  273.9 ps    187.3 ps  192.4 ps  189.7 ps    0
+shared   900        2       290.1 ps  307.1 ps  299.9 ps  274.5 ps    177.1 ps  192.3 ps  186.2 ps    0
+ungated  28         0       299.6 ps  301.6 ps  300.6 ps  (none)      178.5 ps  180.8 ps  179.8 ps    6
 =======  =========  ======  ========  ========  ========  ==========  ========  ========  ==========  ====
 
 The macro lead on the mean of the region's registers at SS is given in the
@@ -463,35 +464,35 @@ following table, from the same report.
 =======  ==============
 Region   Lead, SS
 =======  ==============
-lane0    25.1 ps
-lane1    24.2 to 25.8 ps
-lane2    24.3 to 25.5 ps
-lane3    23.8 to 24.8 ps
-lane4    24.1 to 24.8 ps
-lane5    23.8 to 25.3 ps
-shared   24.9 to 25.6 ps
+lane0    24.4 to 26.2 ps
+lane1    24.6 to 25.3 ps
+lane2    24.4 to 26.2 ps
+lane3    24.9 ps
+lane4    24.4 to 24.9 ps
+lane5    25.2 to 25.5 ps
+shared   25.0 to 25.9 ps
 =======  ==============
 
 The same run is compared with the targets in the following table. The
-port registers are the 862 registers that take or drive a port, and the
+port registers are the 861 registers that take or drive a port, and the
 enable slack is the worst over the seven gates.
 
 =====================================  ============  ============  ===============
 Figure                                 SS            FF            Target
 =====================================  ============  ============  ===============
-insertion, every register and macro    327.6 ps      200.9 ps      350 ps
-registers, die-wide                    24.1 ps       19.3 ps       50 ps
-all sinks                              43.1 ps       32.5 ps       80 ps
-macro lead on own region               23.8-25.8 ps  (none)        25 ps +- 5 (SS)
-regional gate outputs                  2.0 ps        1.1 ps        30 ps
-port registers from their own mean     11.2 ps       7.1 ps        40 ps
-gate enable setup slack, worst         467.5 ps      (none)        0 ps
+insertion, every register and macro    314.1 ps      194.1 ps      350 ps
+registers, die-wide                    24.0 ps       17.1 ps       50 ps
+all sinks                              40.3 ps       30.0 ps       80 ps
+macro lead on own region               24.4-26.2 ps  (none)        25 ps +- 5 (SS)
+regional gate outputs                  2.1 ps        1.2 ps        30 ps
+port registers from their own mean     8.9 ps        6.7 ps        40 ps
+gate enable setup slack, worst         479.8 ps      (none)        0 ps
 =====================================  ============  ============  ===============
 
-The enable setup slack at each gate at SS is 509.1 ps (lane0), 511.6 ps
-(lane1), 513.5 ps (lane2), 510.3 ps (lane3), 509.7 ps (lane4), 508.0 ps
-(lane5) and 467.5 ps (shared), each from its register through its
-inverter, with one more buffer on the shared gate's enable.
+The enable setup slack at each gate at SS is 517.4 ps (lane0), 519.4 ps
+(lane1), 519.9 ps (lane2), 516.5 ps (lane3), 517.3 ps (lane4), 502.9 ps
+(lane5) and 479.8 ps (shared), each from its register through its
+inverter.
 
 6 Floorplan
 ===========
@@ -605,19 +606,20 @@ legalization.
 --------------
 
 The grid layers are given in the following table. The macros' M4 supply
-stripes join the M5 straps that cross them. The M5 straps start 2.04 um into
-the core, where two VDD and two VSS straps lie fully across the rails of
-every 256x34 macro, and the floorplan check counts them. A strap that only
-touches a macro's edge gets no via, which left the even lanes' macros and
-lane 5's VSS rails on one strap each in the layout of run so2. M6 and M7 are joined with a cut
-pitch of 0.34 x 0.08 um, because the default via arrays break the V6 spacing
-rule. Signals route on M2 to M7.
+stripes join the M5 straps that cross them. The M5 pitch of 4.32 um puts
+two VDD and two VSS straps fully across the rails of every 256x34 macro
+wherever the macro stands, since 8.83 um lie between its rail ends, and the
+floorplan check counts them. A strap that only touches a macro's edge gets
+no via. At the pitch of 5.4 um of release 1.0 only some strap offsets gave
+two of each, and the release 1.1 outline left no such offset. M6 and M7 are
+joined with a cut pitch of 0.34 x 0.08 um, because the default via arrays
+break the V6 spacing rule. Signals route on M2 to M7.
 
 =====  ==========  =========  ==========  =========  ==============================
 Layer  Direction   Width um   Spacing um  Pitch um   Use
 =====  ==========  =========  ==========  =========  ==============================
 M1/M2  horizontal  0.018      -           row        rails
-M5     vertical    0.12       0.072       5.4        straps over cells and macros
+M5     vertical    0.12       0.072       4.32       straps over cells and macros
 M6     horizontal  0.288      0.096       10.8       straps
 M7     vertical    0.544      0.544       21.6       straps, the block's supply pins
 =====  ==========  =========  ==========  =========  ==============================
@@ -631,7 +633,7 @@ holds lane k. The chains after the last lane, up to chain 9, share the other
 ``clk_core`` flops, chain 10 holds the ``clk_cfg`` flops and chain 11 the
 ``clk_ref`` flops. A synchronizer's first stage is always followed by its own
 second stage, and the reset synchronizers stay out of the chains. With six
-lanes, chains 0 to 5 hold 1,979 flops each, chains 6 to 9 hold 233,
+lanes, chains 0 to 5 hold 1,904 flops each, chains 6 to 9 hold 231 or 232,
 chain 10 holds 536 and chain 11 holds 80.
 
 The ``scan_en`` tree is built by the placement repair with 25% of the slew
@@ -683,24 +685,31 @@ clk_cfg and clk_ref domains and leakage then draw power. At least 90% of
 ``clk_core`` flops sit behind a regional gate, and standard-cell power in the
 idle case must be at most 15% of the workload's.
 
-The measured power of the final layout of the release run so5 is given in
+The measured power of the final layout of the release 1.1 run so8 is given in
 the following table, at TT (0.7 V, 25 C) with the activity of gate-level
 runs of the bench on the final netlist. The workload window is the
 ``workload`` run's full-rate traffic, and the idle window is the ``idle``
 run's interval with every lane parked while the register port and the
-timebase run. The sign-off command gives 87.35 mW for the workload with
+timebase run. The sign-off command gives 87.03 mW for the workload with
 the macros' figures added and every pin annotated from the same run.
 
 =========  ===================  ================  ==========
 Case       Window               Standard cells    Macros
 =========  ===================  ================  ==========
-workload   15,481 to 27,881 ns  37.455 mW         40.831 mW
-idle       3,033 to 7,433 ns    0.530 mW          1.805 mW
+workload   15,481 to 27,881 ns  36.633 mW         40.831 mW
+idle       3,033 to 7,433 ns    1.351 mW          1.805 mW
 =========  ===================  ================  ==========
 
-Idle standard-cell power is 1.41% of the workload's, against the limit of
-15%. Of the 12,808 ``clk_core`` registers, 12,780 (99.8%) sit behind the
-seven regional gates, and the 28 others are on the ungated branch. The
+Idle standard-cell power is 3.69% of the workload's, against the limit of
+15%. Of the 12,352 ``clk_core`` registers, 12,324 (99.8%) sit behind the
+seven regional gates, and the 28 others are on the ungated branch.
+
+Release 1.0 took 37.455 mW in the workload and 0.530 mW idle. Release 1.1
+takes 2.2% less in the workload, against the aim of 10%. The clock pins of
+the flops and the clock network take about two thirds of the workload's
+standard-cell power, and in the workload every regional gate is open. The
+idle figure grew because the program fetch fields and the status select now
+follow the register port's traffic in the shared region. The
 macro column comes from the macros' typical-only views, and the activity
 comes from runs without cell delays, so glitch power is left out and every
 figure is an estimate.

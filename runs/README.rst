@@ -25,6 +25,15 @@ lane and bank macros apart  finish       +31.1     0         +10.5     0        
 port buffers, macro lead    finish       +20.1     0         +9.8      0         0      20,138 um2, 58%
 M2 signals, lead rounds     finish       +27.8     0         +10.4     0         0      -
 M5 straps across macros     finish, ECO  +44.7     0         +11.6     0         0      20,175 um2, 58%
+1.1 first synthesis         synthesis    -         -         -         -         -      64,992 cells
+1.1 first layout            finish       +23.0     0         +10.8     0         0      -
+1.1 final RTL               synthesis    -         -         -         -         -      63,652 cells
+1.1 no placement buffers    route        +41.1     0         +9.9      0         56     -
+1.1 leaf clusters of 50     finish       +20.8     0         +10.4     0         0      -
+1.1 M5 pitch 4.32 um        finish, ECO  +39.0     0         +10.6     0         0      19,154 um2, 58%
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
-The records beside this table give the cause and fix of each change.
+The records beside this table give the cause and fix of each change. The
+rows headed 1.1 are described in the record "Cell and power recovery for
+release 1.1"; the slacks of the row without placement buffers are those of
+the clock stage, and its route stage left 56 router violations.
