@@ -200,10 +200,14 @@ or a state qualifies, and the hold off those that no later cycle reads
 (plan section 5.4). The reason for reopening the RTL was the cell census
 of the release 1.0 netlist and the record "First synthesis and the lane
 count", as the run record "Cell and power recovery for release 1.1" gives.
-The rows that rest on resets and parking were judged again against the
-release 1.1 RTL, as the following table gives. Each named bench run passed
-in run so8, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
-of the release 1.1 commit.
+The final RTL also stores the registers whose value leaves a unit as
+their complement where that saves the inverter at the unit's port, with
+the complement of each reset value, so the values that the readers see
+after a reset or a wake are those of the earlier RTL. The rows that rest
+on resets and parking were judged again against the final release 1.1
+RTL, as the following table gives. Each named bench run passed in run
+so10, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+the release 1.1 commit.
 
 .. list-table::
    :header-rows: 1

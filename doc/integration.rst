@@ -20,7 +20,7 @@ each copy face the receive PHYs.
 
 The behaviour at the ports is specified in the interface specification, and
 the floorplan, clocking and power grid are described in the implementation
-plan. The figures below come from run so8, the release 1.1 run of the block
+plan. The figures below come from run so10, the release 1.1 run of the block
 at the commit named in the README, or from the floorplan, clock and view
 stages of that run.
 Coordinates are in um from the south-west corner of the block as drawn.
@@ -31,7 +31,7 @@ Coordinates are in um from the south-west corner of the block as drawn.
 2.1 Outline
 -----------
 
-The block is a rectangle twice as wide as it is high. Its figures in run so8
+The block is a rectangle twice as wide as it is high. Its figures in run so10
 are given in the following table.
 
 ================================  ======================================
@@ -41,7 +41,7 @@ Outline (die)                     259.200 x 129.624 um
 Core                              257.04 x 128.52 um
 Core origin                       (1.08, 0.54) um
 Macros                            12 fakeram7_256x34, 2 fakeram7_64x256
-Utilization of the final layout   58.0%
+Utilization of the final layout   57.7%
 Signal pins                       956
 ================================  ======================================
 
@@ -66,7 +66,7 @@ Each lane's pins are spread evenly over the lane's span in bit order, with the
 lowest bit at the west end. The receive span of lane k holds ``rx_data[66k]``
 to ``rx_data[66k+65]`` and then ``rx_valid[k]``. The transmit span holds
 ``tx_data[66k]`` to ``tx_data[66k+65]``, ``tx_valid[k]`` and then
-``tx_phase[6k]`` to ``tx_phase[6k+5]``. The spans in run so8 are given in the
+``tx_phase[6k]`` to ``tx_phase[6k+5]``. The spans in run so10 are given in the
 following table as the x of the first and the last pin centre.
 
 ====  ========================  =========================
@@ -136,20 +136,20 @@ by adding any height needed above the core. In copy B the y of a west pin is
 ------------------
 
 The block routes signals on M2 to M7 and leaves M8 and M9 empty. The use of
-each layer and its routed wire length in run so8 are given in the following
+each layer and its routed wire length in run so10 are given in the following
 table.
 
 ======  ===================================================  ===========
 Layer   Use in the block                                     Wire (um)
 ======  ===================================================  ===========
 M1      cell pins, supply rails                              0
-M2      signals, supply rails                                86,850
-M3      signals                                              250,554
-M4      signals, west pins, macro supply stripes             127,003
-M5      signals, clock trunks, south and north pins,         267,163
+M2      signals, supply rails                                80,925
+M3      signals                                              219,570
+M4      signals, west pins, macro supply stripes             123,624
+M5      signals, clock trunks, south and north pins,         245,855
         supply straps at a pitch of 4.32 um
-M6      signals, clock trunks, supply straps at 10.8 um      107,866
-M7      signals, supply straps at 21.6 um that are the       189,358
+M6      signals, clock trunks, supply straps at 10.8 um      100,877
+M7      signals, supply straps at 21.6 um that are the       177,761
         block's supply pins
 M8, M9  not used                                             0
 ======  ===================================================  ===========
@@ -178,7 +178,7 @@ inside the west and east edges.
 The supplies are ``VDD`` and ``VSS``. Each is a set of 12 vertical stripes on
 M7, 0.544 um wide at a pitch of 21.6 um, running from y = 0.531 to
 y = 129.069. Each ``VSS`` stripe stands 1.088 um west of a ``VDD`` stripe.
-The stripes of run so8 are given in the following table by the x of their
+The stripes of run so10 are given in the following table by the x of their
 west edges.
 
 =======  =====  =======  ==========  =================  ==================
@@ -190,9 +190,9 @@ Net      Layer  Stripes  Width (um)  Westmost stripe x  Eastmost stripe x
 
 Below the pins the block's grid has rails on M1 and M2 and straps on M5 and
 M6, as the implementation plan, section 6.6, describes. The static IR drop
-is limited to 3% of the supply on each rail. Run so8 measured the drop of the
+is limited to 3% of the supply on each rail. Run so10 measured the drop of the
 block's own grid at 0.7 V with each M7 stripe held at the ideal supply along
-its whole length, at the workload power of 87.03 mW at TT (about 124 mA). The
+its whole length, at the workload power of 86.77 mW at TT (about 124 mA). The
 drops and the remainder that the chip's grid may take are given in the
 following table.
 
@@ -200,9 +200,9 @@ following table.
 Rail   Drop in block     Share of   Left for the    Worst point, copy A
                          3%         chip
 =====  ================  =========  ==============  ==========================
-VDD    12.5 mV (1.78%)   59%        8.5 mV (1.22%)  lane 1 low delay macro,
+VDD    12.5 mV (1.79%)   60%        8.5 mV (1.21%)  lane 1 low delay macro,
                                                     (36.4, 43.7)
-VSS    13.7 mV (1.96%)   65%        7.3 mV (1.04%)  lane 5 low delay macro,
+VSS    13.7 mV (1.95%)   65%        7.3 mV (1.05%)  lane 5 low delay macro,
                                                     (232.3, 43.3)
 =====  ================  =========  ==============  ==========================
 
@@ -233,7 +233,7 @@ Clock         Pin         Frequency    Period      Setup uncertainty  Hold uncer
 -------------------
 
 Each clock has a tree inside the block. The insertion delays from
-the pin at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in run so8 are given in
+the pin at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in run so10 are given in
 the following table. The ``clk_core`` figures come from the clock report on
 the final layout with its extracted wires, and those of the other two clocks
 from the sign-off timing.
@@ -241,11 +241,11 @@ from the sign-off timing.
 =========================================  =================  =================
 Figure                                     SS                 FF
 =========================================  =================  =================
-``clk_core``, port registers, mean         280.3 ps           174.9 ps
-``clk_core``, every register               290.1 to 314.1 ps  177.1 to 194.1 ps
-``clk_core``, every sink with the macros   273.8 to 314.1 ps  164.1 to 194.1 ps
-``clk_cfg``, mean arrival                  148.0 ps           88.8 ps
-``clk_ref``, mean arrival                  125.9 ps           78.1 ps
+``clk_core``, port registers, mean         283.7 ps           175.5 ps
+``clk_core``, every register               297.2 to 314.7 ps  177.3 to 194.5 ps
+``clk_core``, every sink with the macros   275.0 to 314.7 ps  165.8 to 194.5 ps
+``clk_cfg``, mean arrival                  138.3 ps           82.8 ps
+``clk_ref``, mean arrival                  128.9 ps           79.7 ps
 =========================================  =================  =================
 
 The chip's clock tree must balance the ``clk_core`` pin of each copy against
@@ -310,7 +310,7 @@ specified in the interface specification, section 8.
 The specification sets no minimum reset width. A reset is taken however
 short it is, and the domains then resume with every transfer between them
 taken exactly once. The testbench runs ``reset_core`` and ``reset_ref``,
-which passed in run so8, apply ``clk_core`` resets of 3 cycles and ``clk_ref``
+which passed in run so10, apply ``clk_core`` resets of 3 cycles and ``clk_ref``
 resets of one cycle.
 
 4.5 Register port
@@ -324,7 +324,7 @@ specification, sections 6 and 7, and its budgets are those of section 4.3.
 ======
 
 The block has 12 scan chains of SDFHx1 flops, and no chain crosses a clock.
-The chains of run so8 are given in the following table.
+The chains of run so10 are given in the following table.
 
 =======  ============  =============================  ======  ==============
 Chains   Clock         Contents                       Length  ``scan_out``
@@ -347,7 +347,7 @@ both are held at 0. In the shift mode all three clocks run at 100 MHz with
 ``scan_en`` and ``scan_mode`` at 1, and each scan port has 4,000 ps of the
 10,000 ps period outside the block, on the clock of its chain. The chain
 layout is described in the implementation plan, section 6.7. The scan shift
-simulation of run so8 (``make scan-sim``) shifted 2,160 cycles through every
+simulation of run so10 (``make scan-sim``) shifted 2,160 cycles through every
 chain at 100 MHz and passed.
 
 Only the functional mode and the shift mode are constrained and signed off.

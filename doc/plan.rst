@@ -23,8 +23,8 @@ The lane count is set by the parameter ``NUM_LANES``. The specification
 accepts 6 to 8 lanes and asks for the count nearest 50,000 cells at the first
 synthesis. Six lanes gave 72,728 cells and eight gave 95,216, so the block
 has six lanes, 14 macros and seven regional gates. Release 1.1 applies the
-register rule of section 5.4 and has 63,666 cells with six lanes, 73,961
-with seven and 83,368 with eight, so six lanes stay nearest 50,000. Every
+register rule of section 5.4 and has 62,012 cells with six lanes, 71,765
+with seven and 81,320 with eight, so six lanes stay nearest 50,000. Every
 script takes the lane count from the netlist.
 
 The behaviour at the ports and registers is specified in the interface
@@ -68,17 +68,17 @@ following table, against the budget of the first plan.
 ================  ==============  ======  ================
 Unit              Cells per lane  Budget  Registers a lane
 ================  ==============  ======  ================
-``u_aligner``     1,651           1,250   408
-``u_delay``       1,019           1,250   221
-``u_impair``      1,258           1,000   371
-``u_reencode``    4,047           3,100   588
-``u_shift``       904             -       212
-``u_control``     423             150     104
+``u_aligner``     1,670           1,250   408
+``u_delay``       1,033           1,250   221
+``u_impair``      1,268           1,000   371
+``u_reencode``    3,933           3,100   588
+``u_shift``       915             -       212
+``u_control``     441             150     104
 ================  ==============  ======  ================
 
 The shifter's budget was part of the delay line's. The shared units and the
-top level add 7,850 cells, so the block has 63,666 cells and 12,972
-registers at synthesis (63,652 cells as the sign-off size check counts
+top level add 6,453 cells, so the block has 62,012 cells and 12,972
+registers at synthesis (61,998 cells as the sign-off size check counts
 them).
 
 2.2 Pipeline
@@ -401,6 +401,15 @@ clear and enable   8,478   3,666
 asynchronous       6       6
 =================  ======  ======
 
+A register whose value leaves its unit stores the complement where that
+saves the inverter at the unit's port, since the units stay apart in
+synthesis and a port carries the true value. This holds for the output
+registers of the impairment unit, the re-encoder and the shifter, the
+lane counters, the applied shift and phase of the delay line, the
+broadcast register and the configuration port (``name_n``, read as
+``~name_n``). Registers that hold their value keep the true sense, because
+their feedback needs it.
+
 5.5 Trunk and trees as built
 ----------------------------
 
@@ -440,7 +449,7 @@ on a new extraction.
 
 The latencies as built are given in the following table. They come from
 the clock report at SS and FF on the final routed layout of the release 1.1
-run so8, with the parasitics extracted from its wires. Min, max and mean are
+run so10, with the parasitics extracted from its wires. Min, max and mean are
 taken over the region's registers, and the macro column gives the mean of
 its two macro clock pins. Pads counts the buffers placed in front of the
 region's tree root to bring its register mean to the latest region's.
@@ -448,14 +457,14 @@ region's tree root to bring its register mean to the latest region's.
 =======  =========  ======  ========  ========  ========  ==========  ========  ========  ==========  ====
 Region   Registers  Macros  Min, SS   Max, SS   Mean, SS  Macros, SS  Min, FF   Max, FF   Mean, FF    Pads
 =======  =========  ======  ========  ========  ========  ==========  ========  ========  ==========  ====
-lane0    1,904      2       295.8 ps  304.1 ps  300.4 ps  275.1 ps    187.3 ps  194.1 ps  191.2 ps    0
-lane1    1,904      2       304.2 ps  310.8 ps  307.8 ps  282.8 ps    186.1 ps  192.3 ps  189.7 ps    1
-lane2    1,904      2       303.1 ps  312.0 ps  307.1 ps  281.8 ps    182.1 ps  190.5 ps  186.5 ps    1
-lane3    1,904      2       303.6 ps  314.1 ps  308.8 ps  283.8 ps    181.4 ps  193.0 ps  186.8 ps    2
-lane4    1,904      2       300.9 ps  308.9 ps  304.1 ps  279.4 ps    184.7 ps  191.1 ps  187.6 ps    1
-lane5    1,904      2       295.9 ps  303.7 ps  299.3 ps  273.9 ps    187.3 ps  192.4 ps  189.7 ps    0
-shared   900        2       290.1 ps  307.1 ps  299.9 ps  274.5 ps    177.1 ps  192.3 ps  186.2 ps    0
-ungated  28         0       299.6 ps  301.6 ps  300.6 ps  (none)      178.5 ps  180.8 ps  179.8 ps    6
+lane0    1,904      2       297.2 ps  303.6 ps  300.9 ps  275.7 ps    189.5 ps  193.4 ps  191.5 ps    0
+lane1    1,904      2       307.3 ps  312.3 ps  310.4 ps  284.7 ps    187.5 ps  191.0 ps  189.4 ps    1
+lane2    1,904      2       309.0 ps  314.7 ps  312.3 ps  287.6 ps    184.7 ps  189.9 ps  187.7 ps    1
+lane3    1,904      2       307.3 ps  312.9 ps  310.4 ps  285.3 ps    182.9 ps  188.1 ps  185.5 ps    1
+lane4    1,904      2       306.8 ps  311.6 ps  309.4 ps  285.5 ps    185.1 ps  188.9 ps  187.2 ps    1
+lane5    1,904      2       302.5 ps  308.8 ps  306.2 ps  281.0 ps    188.1 ps  194.5 ps  191.3 ps    0
+shared   900        2       298.9 ps  311.6 ps  306.4 ps  280.3 ps    177.3 ps  189.6 ps  184.3 ps    1
+ungated  28         0       309.1 ps  309.8 ps  309.5 ps  (none)      182.0 ps  182.7 ps  182.4 ps    8
 =======  =========  ======  ========  ========  ========  ==========  ========  ========  ==========  ====
 
 The macro lead on the mean of the region's registers at SS is given in the
@@ -464,13 +473,13 @@ following table, from the same report.
 =======  ==============
 Region   Lead, SS
 =======  ==============
-lane0    24.4 to 26.2 ps
-lane1    24.6 to 25.3 ps
-lane2    24.4 to 26.2 ps
-lane3    24.9 ps
-lane4    24.4 to 24.9 ps
-lane5    25.2 to 25.5 ps
-shared   25.0 to 25.9 ps
+lane0    24.5 to 25.9 ps
+lane1    25.6 to 25.7 ps
+lane2    24.5 to 24.8 ps
+lane3    25.0 to 25.4 ps
+lane4    23.4 to 24.3 ps
+lane5    24.8 to 25.7 ps
+shared   26.0 to 26.1 ps
 =======  ==============
 
 The same run is compared with the targets in the following table. The
@@ -480,18 +489,18 @@ enable slack is the worst over the seven gates.
 =====================================  ============  ============  ===============
 Figure                                 SS            FF            Target
 =====================================  ============  ============  ===============
-insertion, every register and macro    314.1 ps      194.1 ps      350 ps
-registers, die-wide                    24.0 ps       17.1 ps       50 ps
-all sinks                              40.3 ps       30.0 ps       80 ps
-macro lead on own region               24.4-26.2 ps  (none)        25 ps +- 5 (SS)
+insertion, every register and macro    314.7 ps      194.5 ps      350 ps
+registers, die-wide                    17.5 ps       17.2 ps       50 ps
+all sinks                              39.7 ps       28.7 ps       80 ps
+macro lead on own region               23.4-26.1 ps  (none)        25 ps +- 5 (SS)
 regional gate outputs                  2.1 ps        1.2 ps        30 ps
-port registers from their own mean     8.9 ps        6.7 ps        40 ps
-gate enable setup slack, worst         479.8 ps      (none)        0 ps
+port registers from their own mean     9.7 ps        9.5 ps        40 ps
+gate enable setup slack, worst         469.9 ps      (none)        0 ps
 =====================================  ============  ============  ===============
 
-The enable setup slack at each gate at SS is 517.4 ps (lane0), 519.4 ps
-(lane1), 519.9 ps (lane2), 516.5 ps (lane3), 517.3 ps (lane4), 502.9 ps
-(lane5) and 479.8 ps (shared), each from its register through its
+The enable setup slack at each gate at SS is 485.3 ps (lane0), 482.6 ps
+(lane1), 476.6 ps (lane2), 489.6 ps (lane3), 480.9 ps (lane4), 482.8 ps
+(lane5) and 469.9 ps (shared), each from its register through its
 inverter.
 
 6 Floorplan
@@ -508,23 +517,23 @@ beside it, so that die and core both keep the 2:1 outline. The die height
 less a pin width (0.024 um) must be a whole number of M4 pitches (0.048 um),
 so that the west pins stay on their tracks in a copy mirrored about the x
 axis, and any height needed for that is added above the core. The figures from
-the floorplan stage of the release 1.1 netlist (63,666 cells) are given in
+the floorplan stage of the release 1.1 netlist (62,012 cells) are given in
 the following table.
 
 ==================================  ====================
 Figure                              Value
 ==================================  ====================
-Cells after the scan swap           10,179.2 um2
+Cells after the scan swap           10,135.5 um2
 Macros (12 x 375.1, 2 x 1,556.1)    7,612.9 um2
-Core needed at 54%                  32,948 um2
+Core needed at 54%                  32,867 um2
 Core                                257.04 x 128.52 um
 Die                                 259.200 x 129.624 um
-Utilization at the first floorplan  53.9%
+Utilization at the first floorplan  53.7%
 ==================================  ====================
 
 Release 1.0 had a die of 265.68 x 132.84 um for 72,728 cells. The same rule
-gives a core of 289.44 x 144.72 um for eight lanes of the release 1.1 RTL
-(83,368 cells, 13,394.3 um2 of cells and 9,113.2 um2 of macros).
+gives a core of 288.36 x 144.18 um for eight lanes of the release 1.1 RTL
+(81,320 cells, 13,330.3 um2 of cells and 9,113.2 um2 of macros).
 
 6.2 Lane columns
 ----------------
@@ -558,7 +567,7 @@ no tap. Where a lone lane's macros border the shared column, the column
 widens to 33.25 + 2 x (2 + 14 + 0.5 - 2) = 62.25 um. The rows between those
 macros and the program banks, channel included, then reach 14 um with 0.5 um
 for snapping. With eight lanes the column is 45 um and the strips are
-18.36 um.
+18.22 um.
 
 6.3 Shared column
 -----------------
@@ -685,27 +694,27 @@ clk_cfg and clk_ref domains and leakage then draw power. At least 90% of
 ``clk_core`` flops sit behind a regional gate, and standard-cell power in the
 idle case must be at most 15% of the workload's.
 
-The measured power of the final layout of the release 1.1 run so8 is given in
+The measured power of the final layout of the release 1.1 run so10 is given in
 the following table, at TT (0.7 V, 25 C) with the activity of gate-level
 runs of the bench on the final netlist. The workload window is the
 ``workload`` run's full-rate traffic, and the idle window is the ``idle``
 run's interval with every lane parked while the register port and the
-timebase run. The sign-off command gives 87.03 mW for the workload with
+timebase run. The sign-off command gives 86.77 mW for the workload with
 the macros' figures added and every pin annotated from the same run.
 
 =========  ===================  ================  ==========
 Case       Window               Standard cells    Macros
 =========  ===================  ================  ==========
-workload   15,481 to 27,881 ns  36.633 mW         40.831 mW
-idle       3,033 to 7,433 ns    1.351 mW          1.805 mW
+workload   15,481 to 27,881 ns  36.476 mW         40.831 mW
+idle       3,033 to 7,433 ns    1.190 mW          1.805 mW
 =========  ===================  ================  ==========
 
-Idle standard-cell power is 3.69% of the workload's, against the limit of
+Idle standard-cell power is 3.26% of the workload's, against the limit of
 15%. Of the 12,352 ``clk_core`` registers, 12,324 (99.8%) sit behind the
 seven regional gates, and the 28 others are on the ungated branch.
 
 Release 1.0 took 37.455 mW in the workload and 0.530 mW idle. Release 1.1
-takes 2.2% less in the workload, against the aim of 10%. The clock pins of
+takes 2.6% less in the workload, against the aim of 10%. The clock pins of
 the flops and the clock network take about two thirds of the workload's
 standard-cell power, and in the workload every regional gate is open. The
 idle figure grew because the program fetch fields and the status select now

@@ -17,24 +17,26 @@ re-encoder four candidate CRCs and a separate parity cone for block 77. The
 RTL was reopened for those causes. The census of the release netlist,
 synthesized again from a clean checkout of commit 7c0120a, is given in the
 following table by cell kind (drive strengths and threshold flavours
-together).
+together), beside the netlist after the register rule (sections 3.1 and
+3.2) and the final netlist of release 1.1 (section 3.4).
 
-=========  =======  =======
-Kind       1.0      1.1
-=========  =======  =======
-INV        16,227   13,521
-DFFHQN     13,422   12,966
-AO32       12,464   11,423
-XOR2       5,434    5,445
-AND2       2,478    1,829
-OR2        2,144    1,252
-AO332      2,074    2,372
-FA         1,650    824
-all cells  72,206   63,666
-=========  =======  =======
+=========  =======  ===========  ==========
+Kind       1.0      1.1, rule    1.1, final
+=========  =======  ===========  ==========
+INV        16,227   13,521       11,649
+DFFHQN     13,422   12,966       12,966
+AO32       12,464   11,423       10,678
+XOR2       5,434    5,445        5,972
+XNOR2      1,754    2,488        2,194
+AND2       2,478    1,829        1,679
+OR2        2,144    1,252        1,870
+AO332      2,074    2,372        2,041
+FA         1,650    824          991
+all cells  72,206   63,666       62,012
+=========  =======  ===========  ==========
 
-The sign-off size check counts 72,192 and 63,652 cells in the same netlists
-(its figure ``synth_cells``).
+The sign-off size check counts 72,192, 63,652 and 61,998 cells in
+the same netlists (its figure ``synth_cells``).
 
 The register kinds are read from the register names that synthesis writes
 (a load enable, a synchronous clear, both or neither). They are given in
@@ -58,9 +60,10 @@ the inversion into the XOR gates behind it. A register with a load enable
 mapped to the flop, an AO32 for the hold multiplexer and an inverter,
 because the hold feedback needs the stored value, which the flop gives
 only through an inverter. A clear alone cost about one cell a bit. In the
-release netlist 10,674 of the 13,422 flops drive an inverter; in release
-1.1, 9,590 of 12,966, and 1,863 of the 3,795 plain registers, whose readers
-are multiplexer data inputs or unit ports that need the true value.
+release netlist 10,674 of the 13,422 flops drive an inverter; after the
+register rule 9,590 of 12,966, and 1,863 of the 3,795 plain registers,
+whose readers are multiplexer data inputs or unit ports that need the true
+value; in the final netlist 7,413 (section 3.4).
 
 2 Register rule
 ===============
@@ -121,26 +124,27 @@ hold the complement of each word, which takes away 66 inverters a lane in
 front of them. The counts by unit are given in the following table, per
 lane for the lane units.
 
-==================  =======  =======
-Unit                1.0      1.1
-==================  =======  =======
-aligner             1,916    1,651
-lane control        469      423
-delay line          1,300    1,019
-impairment          1,434    1,258
-re-encoder          4,612    4,047
-shifter             907      904
-shared cdc          873      677
-shared clocks       40       41
-shared program      1,516    1,377
-shared regs         1,535    1,254
-shared settings     1,621    1,598
-shared timebase     132      120
-top level           2,664    2,783
-all cells           72,206   63,666
-==================  =======  =======
+==================  =======  =========  ==========
+Unit                1.0      1.1, rule  1.1, final
+==================  =======  =========  ==========
+aligner             1,916    1,651      1,670
+lane control        469      423        441
+delay line          1,300    1,019      1,033
+impairment          1,434    1,258      1,268
+re-encoder          4,612    4,047      3,933
+shifter             907      904        915
+shared cdc          873      677        744
+shared clocks       40       41         41
+shared program      1,516    1,377      1,252
+shared regs         1,535    1,254      1,253
+shared settings     1,621    1,598      1,529
+shared timebase     132      120        120
+top level           2,664    2,783      1,514
+all cells           72,206   63,666     62,012
+==================  =======  =========  ==========
 
-The last figure includes the second attempt's one adopted setting.
+The 1.1 rule column includes the second attempt's one adopted setting,
+and the final column the stored sense of section 3.4.
 Synthesis draws cells afresh after any change of the text, and a unit
 that was not changed moved by up to 150 cells between runs, so single
 figures of under about 2% are not significant.
@@ -170,41 +174,92 @@ units not kept apart (on the 1.0 RTL)         71,555   -651 against 72,206, and 
 3.3 Unit boundaries
 -------------------
 
-At the top level stand 2,173 inverters, each between a register that
-drives a unit output and its readers, since a kept unit's port carries the
-true value. Of them, 471 drive block outputs, about 1,150 also serve as
-the hold feedback of their own register, and 552 carry the impairment
-unit's output fields to the re-encoder, where about 290 (48 a lane) are
-undone again on the output word, index, valid and step. Moving the impairment output register into the
-re-encoder would save those 290 cells (0.5%) and was not made for this
-release. Storing a register's complement was tried on the program store's
-data rule (6 cells saved) and on the rule slots (no change); only the
-delay line's macro words gained (section 3.1).
+At the top level of the netlist of section 3.1 stand 2,173 inverters,
+each between a register that drives a unit output and its readers, since a
+kept unit's port carries the true value. Of them, 471 drive block outputs,
+about 1,150 also serve as the hold feedback of their own register, and 552
+carry the impairment unit's output fields to the re-encoder, where about
+290 (48 a lane) are undone again on the output word, index, valid and
+step. Moving the impairment output register into the re-encoder was
+considered for those 290 cells (0.5%). Storing the unit outputs as their
+complement (section 3.4) took out most of these inverters instead, without
+moving a register between units.
 
-3.4 Lane count
+3.4 Stored sense at unit outputs
+--------------------------------
+
+The units stay apart in synthesis, so a unit's output port carries the
+true value of the register behind it, and the flop gives that value only
+through an inverter. A scan of the 1.1 netlist of section 3.1 found 2,683
+inverters that a flop drives and whose output leaves the flop's unit. A
+register that stores the complement of its value (``out_data_n <=
+~next``, read as ``~out_data_n``) lets the flop's inverted output drive the
+port, and the inversion at its input goes into the logic in front of it.
+Each register group was changed and counted on its own, and a change was
+kept only where the total and the top level both fell. The groups are
+given in the following table, each against the count before it.
+
+============================================  ============  ==================  ======
+Group                                         Bits          Cells               Kept
+============================================  ============  ==================  ======
+impairment output fields                      92 a lane     63,666 to 63,100    yes
+re-encoder output word                        66 a lane     63,666 to 63,160    yes
+re-encoder output phase and valid             7 a lane      63,160 to 62,944    yes
+shifter ``tx_data``                           66 a lane     63,666 to 63,244    yes
+shifter ``tx_phase``                          6 a lane      63,244 to 63,231    yes
+lane counters                                 96 a lane     63,231 to 63,077    yes
+delay line applied shift and phase            13 a lane     62,944 to 62,878    yes
+delay line step flag and ``synced``           2 a lane      62,878 to 62,845    yes
+broadcast register and its valid              121           63,666 to 63,535    yes
+``cfg_ack`` and ``cfg_rdata``                 33            63,535 to 63,247    yes
+impairment rule slots (held inside the unit)  232 a lane    +497                no
+lane settings copy (held)                     288           +260 to +570        no
+delay line position and target fields         45 a lane     +113 to +597        no
+re-encoder output shift                       7 a lane      +66                 no
+single event and valid bits                   1 each        +93 to +510         no
+============================================  ============  ==================  ======
+
+All kept groups together gave 62,012 cells, with 1,514 at the top level
+in place of 2,783 and 1,106 boundary inverters left. Registers that hold
+their value lost by the change, because the hold feedback needs the
+stored value, which is now on the other side of the flop. The platform's
+small xp cells, which the synthesis script bars, were also allowed in one
+run. The hold multiplexers then became single OAI22 cells for some groups,
+but the block gave 63,429 cells against 63,666, within the spread of a
+redraw, and the bar stayed.
+
+The netlist of the new RTL was proved equal to the RTL before the change
+by the equivalence checker, with registers matched freely in place of by
+name, in a run outside the repository. The same run failed on a copy of
+that netlist in which two flops' data inputs were swapped. The sign-off
+``equiv`` and ``rtl`` checks compare the netlist with the new RTL.
+
+3.5 Lane count
 --------------
 
 The following table gives the count at six, seven and eight lanes with
-the release 1.1 RTL and script. Six lanes stay nearest 50,000, so the
-floorplan keeps six.
+the final RTL and script. Six lanes stay nearest 50,000, so the floorplan
+keeps six.
 
 =====  ======  =========
 Lanes  Cells   Registers
 =====  ======  =========
-6      63,666  12,972
-7      73,961  14,976
-8      83,368  16,980
+6      62,012  12,972
+7      71,765  14,976
+8      81,320  16,980
 =====  ======  =========
 
-3.5 Outcome
+3.6 Outcome
 -----------
 
-The cell goal of 55,000 is missed by 8,666 cells (16%), and it is listed
-as open. What limits it is the holding registers: 6,430 register bits
-keep a load enable, because a later cycle reads their value (rule slots,
-block and history words, settings, staging), and each costs a hold
-multiplexer and an inverter on top of the flop. The 66-position bit slip,
-the 0 to 65-bit shifter and the RS and FCS networks are the function.
+The cell goal of 55,000 is missed by about 7,000 cells (13%), and it is
+listed as open. What limits it is the holding registers: 6,430 register
+bits keep a load enable, because a later cycle reads their value (rule
+slots, block and history words, settings, staging), and each costs a hold
+multiplexer and an inverter on top of the flop. In the final netlist
+7,413 of the 12,966 flops still drive an inverter, most of them for that
+feedback. The 66-position bit slip, the 0 to 65-bit shifter and the RS
+and FCS networks are the function.
 
 4 Power
 =======
@@ -222,16 +277,17 @@ every lane runs, and every regional gate is open.
 The attempts on power are given in the following table, each against the
 release layout at the same stage.
 
-=============================================  ===========  ==========  ==========
-Attempt                                        Stage        1.0 mW      1.1 mW
-=============================================  ===========  ==========  ==========
-register rule, released flow (RTL of 64,992    final        37.46       37.53
-cells)
-register rule, released flow (final RTL)       clock tree   37.06       37.13
-no buffers kept from timing-driven placement   clock tree   37.06       36.23
-leaf clusters of 50 registers, not 30          clock tree   37.06       36.02
-leaf clusters of 50 registers, not 30          final        37.46       36.31
-=============================================  ===========  ==========  ==========
+==============================================  ===========  ==========  ==========
+Attempt                                         Stage        1.0 mW      1.1 mW
+==============================================  ===========  ==========  ==========
+register rule, RTL of 64,992 cells              final        37.46       37.53
+register rule, RTL of 63,652 cells              clock tree   37.06       37.13
+no buffers kept from timing-driven placement    clock tree   37.06       36.23
+leaf clusters of 50 registers, not 30           clock tree   37.06       36.02
+leaf clusters of 50 registers, not 30           final        37.46       36.31
+unit outputs stored as complement (final RTL)   final        37.46       36.48
+no kept placement buffers, final RTL            final        37.46       36.73
+==============================================  ===========  ==========  ==========
 
 The cells that the register rule removed were mostly the hold multiplexers
 and inverters of registers that rarely change, and the plain registers
@@ -249,10 +305,16 @@ on the others) draw 0.24 to 0.35 mW a lane through their flops' clock
 pins, which only a clock gate of their own would save, and this job adds
 no clock gates.
 
-The release run measured 36.633 mW (section 6), 2.2% below release 1.0.
-The target of 10% is missed and listed as open. Idle standard-cell power
-rose from 0.530 to 1.351 mW (3.69% of the workload's, limit 15%), because
-the program fetch fields and the status select, which lost their holds, now
+The earlier candidate's release run so8 measured 36.633 mW, and the final
+RTL's runs so9 and so10 measured 36.476 mW (section 6), 2.6% below
+release 1.0. Storing the unit outputs as their complement took 1,914
+inverters out of the final layout, and repair sized 132 more flops up to
+SDFHx2, which now drive the unit ports. At the final RTL the layout
+without kept placement buffers routed clean, but repair then sized 933
+more flops up, and it took 36.730 mW, so it was not adopted. The target
+of 10% is missed and listed as open. Idle standard-cell power rose from
+0.530 to 1.190 mW (3.26% of the workload's, limit 15%), because the
+program fetch fields and the status select, which lost their holds, now
 follow the register port's traffic in the shared region.
 
 5 Layout and sign-off runs
@@ -274,6 +336,10 @@ so7    88f334b  --record   FAIL: 26 passed, mutants error,   +50.9   +10.3   87.
                            goals open
 so8    04f57d9  --release  FAIL: 27 passed, mutants and      +50.9   +10.3   87.03    all passed
                            goals open but not allowed
+so9    8973ca5  --record   FAIL: 26 passed, stale mutants    +30.6   +5.7    86.77    all passed
+                           row, goals open
+so10   adbbfe2  --release  FAIL: 28 passed, goals open but   +30.6   +5.7    86.77    all passed
+                           not allowed
 =====  =======  =========  ================================  ======  ======  =======  ===========
 
 Setup is the worst at SS and hold the worst at FF, in ps, and power is the
@@ -302,51 +368,88 @@ lines read:
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF FAIL inkster_fhi (not signed off): 27 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.1 is therefore not signed off. Every other check passed in both
-runs, and the project's own checks passed in both calls. The CI entry point
-(.ci/run with an empty HOME) passed all 9 of its steps on commit 04f57d9,
-with the mutation draw counted as open.
+The earlier candidate was therefore not signed off. Every other check
+passed in both runs, and the project's own checks passed in both calls.
+The CI entry point (.ci/run with an empty HOME)
+passed all 9 of its steps on commit 04f57d9, with the mutation draw
+counted as open.
+
+Runs so9 and so10 judged the final RTL of section 3.4. Run so9 recorded
+the figures at commit 8973ca5. Its mutation draw caught 27 of 30, so the
+check failed only on the pending row of the draw, which no longer had a
+miss to cover:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 1452 s
+           fail pending/all: nothing fails under the pending row inkster_fhi:mutants:all: remove the row
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail synth_cells: 61998 (at most 55000) [open: ...]
+   SIGNOFF FAIL inkster_fhi (not signed off): 26 passed; failed: mutants; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Commit adbbfe2 holds so9's figures and the pending list without the
+draw's row. Run so10 ran the release bars at that commit and built the
+same final layout as so9 (equal checksums of 6_final.def and
+6_final.odb). Its record check held all 21 figures to those of so9, and
+the cell goal is the only check that failed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1466 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail synth_cells: 61998 (at most 55000) [open: 61,998 cells at six lanes ...]
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL inkster_fhi (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is therefore not signed off. The project's own checks passed
+in the same call.
 
 6 Before and after
 ==================
 
-The figures of release 1.0 (run so5) and release 1.1 (run so8) are given
-in the following table.
+The figures of release 1.0 (run so5), the earlier 1.1 candidate (run so8)
+and release 1.1 (run so10) are given in the following table.
 
-=====================================  ====================  ====================
-Figure                                 1.0, so5              1.1, so8
-=====================================  ====================  ====================
-cells at synthesis (size check)        72,192                63,652
-registers                              13,428                12,972
-die                                    265.68 x 132.84 um    259.200 x 129.624 um
-die area                               35,292.9 um2          33,598.5 um2
-utilization, first floorplan / final   54.0% / 58.1%         53.9% / 58.0%
-worst setup, SS                        +49.8 ps              +50.9 ps
-worst hold, FF                         +9.3 ps               +10.3 ps
-``clk_core`` insertion, SS             327.6 ps              314.1 ps
-skew over all sinks, SS                43.1 ps               40.3 ps
-static IR drop, VDD / VSS              1.99% / 2.06%         1.78% / 1.96%
-workload standard-cell power, TT       37.455 mW             36.633 mW
-idle standard-cell power, TT           0.530 mW (1.41%)      1.351 mW (3.69%)
-workload power with macros             87.35 mW              87.03 mW
-routed wire                            1,113,120 um          1,028,794 um
-mutation draws, all / control          27 of 30, 20 of 20    25 of 30, 19 of 20
-coverage, lines / branches             99.4% / 98.2%         99.7% / 98.9%
-=====================================  ====================  ====================
+=====================================  ====================  ====================  ====================
+Figure                                 1.0, so5              1.1 candidate, so8    1.1, so10
+=====================================  ====================  ====================  ====================
+cells at synthesis (size check)        72,192                63,652                61,998
+registers                              13,428                12,972                12,972
+die                                    265.68 x 132.84 um    259.200 x 129.624 um  259.200 x 129.624 um
+die area                               35,292.9 um2          33,598.5 um2          33,598.5 um2
+utilization, first floorplan / final   54.0% / 58.1%         53.9% / 58.0%         53.7% / 57.7%
+worst setup, SS                        +49.8 ps              +50.9 ps              +30.6 ps
+worst hold, FF                         +9.3 ps               +10.3 ps              +5.7 ps
+``clk_core`` insertion, SS             327.6 ps              314.1 ps              314.7 ps
+skew over all sinks, SS                43.1 ps               40.3 ps               39.7 ps
+static IR drop, VDD / VSS              1.99% / 2.06%         1.78% / 1.96%         1.79% / 1.95%
+workload standard-cell power, TT       37.455 mW             36.633 mW             36.476 mW
+idle standard-cell power, TT           0.530 mW (1.41%)      1.351 mW (3.69%)      1.190 mW (3.26%)
+workload power with macros             87.35 mW              87.03 mW              86.77 mW
+routed wire                            1,113,120 um          1,028,794 um          948,611 um
+mutation draws, all / control          27 of 30, 20 of 20    25 of 30, 19 of 20    27 of 30, 19 of 20
+coverage, lines / branches             99.4% / 98.2%         99.7% / 98.9%         99.7% / 98.9%
+=====================================  ====================  ====================  ====================
+
+The worst hold slack of run so10 (+5.7 ps) is in the shift mode at FF;
+in the functional mode it is +8.6 ps.
 
 7 Open and unchecked
 ====================
 
-* The cell goal and the power target are missed (sections 3.5 and 4).
-* The default mutation draw catches 25 of 30 under the released bench,
-  against the bar of 26. Survivors 12 and 19 hold the shared and a lane
-  gate's enable open, which only the power checks see; 24 and 27 are
-  equivalent (a fill bit beyond the 132-bit slip window, and the choice
-  between equal offset copies); 10 changes the re-encoder block register's
-  reset value, which no port shows since the shifter holds ``tx_data`` at 0
-  from a reset until the first word. That clear therefore serves no
-  function any more; it was found by the draw and left as it is in this
-  release.
+* The cell goal and the power target are missed (sections 3.6 and 4).
+* The default mutation draw of the final RTL catches 27 of 30 under the
+  released bench, and the control draw 19 of 20. Survivors 13 and 19 hold
+  the shared and a lane gate's enable open, which only the power checks
+  see; 11 changes a bit of the re-encoder block register's reset value,
+  which no port shows since the shifter holds ``tx_data`` at 0 from a
+  reset until the first word; control survivor 104 holds a lane's wake-up
+  flag. That clear of the block register therefore serves no function any
+  more; it was found by the draw and left as it is in this release. The
+  draw changed with the final RTL, which was changed for its cells, and
+  the two equivalent survivors of the earlier candidate's draw (a fill bit
+  beyond the 132-bit slip window, and the choice between equal offset
+  copies) are no longer drawn. The earlier candidate caught 25 of 30.
 * The bench is the released one. A change of ``data_ok`` in the delay
   line that ignores the fill check of a new read address at a landing
   passes all twelve runs; the gap is there in release 1.0 too.
@@ -366,3 +469,10 @@ coverage, lines / branches             99.4% / 98.2%         99.7% / 98.9%
   ports and at the re-encoder's ports, by a monitor that is not part of
   the repository, and no difference was seen; the other units rest on the
   bench alone.
+* Storing the unit outputs as their complement was proved equal to the
+  RTL before it only by a one-off equivalence run with registers matched
+  freely, outside the repository. In the repository the sign-off ``equiv``
+  and ``rtl`` checks compare the netlist with the final RTL, and the bench
+  and the gate-level runs cover the reset values at the ports.
+* Worst hold slack fell from +10.3 ps to +5.7 ps (shift mode, FF), and
+  worst setup slack from +50.9 ps to +30.6 ps, with the final RTL.

@@ -31,9 +31,17 @@ M5 straps across macros     finish, ECO  +44.7     0         +11.6     0        
 1.1 no placement buffers    route        +41.1     0         +9.9      0         56     -
 1.1 leaf clusters of 50     finish       +20.8     0         +10.4     0         0      -
 1.1 M5 pitch 4.32 um        finish, ECO  +39.0     0         +10.6     0         0      19,154 um2, 58%
+1.1 outputs complemented    synthesis    -         -         -         -         -      61,998 cells
+1.1 outputs, clock stage    clock tree   +30.0     0         +10.4     -         -      -
+1.1 no buffers, final RTL   finish       +29.3     0         +10.0     0         0      18,916 um2, 57%
+1.1 final layout, so9       finish       +25.3     0         +6.8      0         0      19,049 um2, 58%
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
 The records beside this table give the cause and fix of each change. The
 rows headed 1.1 are described in the record "Cell and power recovery for
-release 1.1"; the slacks of the row without placement buffers are those of
-the clock stage, and its route stage left 56 router violations.
+release 1.1"; the slacks of the first row without placement buffers are
+those of the clock stage, and its route stage left 56 router violations.
+The second such row, at the final RTL, routed clean, but its workload
+standard-cell power at TT was 36.730 mW against 36.476 mW of the final
+layout, since repair then sized 933 more flops up to SDFHx2, so it was not
+adopted.
