@@ -402,7 +402,9 @@ the cell goal is the only check that failed:
    SIGNOFF FAIL inkster_fhi (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release 1.1 is therefore not signed off. The project's own checks passed
-in the same call.
+in the same call, and the CI entry point (.ci/run with an empty HOME)
+passed all 9 of its steps on commit dca1825, which adds only documents to
+the release commit.
 
 6 Before and after
 ==================
