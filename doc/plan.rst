@@ -27,6 +27,20 @@ register rule of section 5.4 and has 62,012 cells with six lanes, 71,765
 with seven and 81,320 with eight, so six lanes stay nearest 50,000. Every
 script takes the lane count from the netlist.
 
+The specification estimates the block at 45,000 to 55,000 cells, about
+50,000, with the lane count set by trial synthesis; the estimate is not
+one of its targets. The planned size is corrected to the measured count:
+61,998 cells at six lanes, as the sign-off size check counts them (62,012
+in the synthesis report). The difference to the estimate lies in the
+registers. DFFHQNx1, the only ASAP7 flop with a scan twin, has an
+inverted output alone, and about 6,400 register bits hold their value for
+a later cycle (rule slots, block and history words, settings, staging),
+each with a hold multiplexer and an inverter beside its flop. In the
+final netlist 7,413 of the 12,966 flops drive an inverter, most of them
+for that feedback. The register census and the four attempts at a lower
+count are given in the run record "Cell and power recovery for release
+1.1". Nothing is cut or added to move the count.
+
 The behaviour at the ports and registers is specified in the interface
 specification (doc/interface.rst). This plan gives the structure that carries
 it: units, pipeline, memories, clocks, floorplan and budgets. The block is

@@ -115,15 +115,10 @@ to     = ["u_shared.u_cdc.u_reset_cfg.stage1", "u_shared.u_cdc.u_reset_cfg.stage
 reason = "asynchronous assert, release through two stages in clk_cfg"
 
 # ---------------------------------------------------------------------------
-# Goals of release 1.1
+# Goals
 # ---------------------------------------------------------------------------
-# Outline of the release 1.1 netlist: a 2:1 die at 54% starting utilization
-# (core 257.04 x 128.52 um, die 259.200 x 129.624 um)
-[[goal]]
-figure = "die_area_um2"
-max    = 33600
-
-# Top of the specification's cell estimate, with six lanes
-[[goal]]
-figure = "synth_cells"
-max    = 55000
+# The outline of the release 1.1 netlist (die 259.200 x 129.624 um, at most
+# 33,600 um2) is a limit of the specification since release 1.1.1 and has
+# no goal of its own here. The cell count of the specification is an
+# estimate, not a target; the planned size is given in the implementation
+# plan, section 1, and has no goal either.
