@@ -35,6 +35,7 @@ M5 straps across macros     finish, ECO  +44.7     0         +11.6     0        
 1.1 outputs, clock stage    clock tree   +30.0     0         +10.4     -         -      -
 1.1 no buffers, final RTL   finish       +29.3     0         +10.0     0         0      18,916 um2, 57%
 1.1 final layout, so9       finish       +25.3     0         +6.8      0         0      19,049 um2, 58%
+1.1.1 release, so11         finish       +25.3     0         +6.8      0         0      19,049 um2, 58%
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
 The records beside this table give the cause and fix of each change. The
@@ -44,4 +45,5 @@ those of the clock stage, and its route stage left 56 router violations.
 The second such row, at the final RTL, routed clean, but its workload
 standard-cell power at TT was 36.730 mW against 36.476 mW of the final
 layout, since repair then sized 933 more flops up to SDFHx2, so it was not
-adopted.
+adopted. The release run so11 of 1.1.1 built a layout identical to that
+of so9; its record is "Release 1.1.1".
