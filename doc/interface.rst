@@ -215,19 +215,26 @@ shifter's work on the next block, which the far end must ignore.
 3.6 Delay steps
 ---------------
 
-The lane compares its applied delay (D, S, phase) with its setting for every
-block it sends. When they differ a step is pending, and it lands on the next
-boundary of the stream sent under the old setting:
+When the applied delay (D, S, phase) of a lane differs from its setting, a
+step is pending. A step lands only on a boundary of the stream sent under the
+old setting. The boundaries are:
 
 * CPRI: after the last block of a basic frame (W = ``bf_blocks`` − 1), or after
   any block while positions are unsynced.
 * RS-FEC: after the block with index 79, or after any block while unsynced.
-* eCPRI: at once, so the next block sent is the first block of the step.
+* eCPRI: after every block, so a step lands at once.
+
+The lane decides at the block that follows a boundary. If a step is pending
+when that block is sent, the block is the first block of the step. The start
+of the stream after a wake counts as a boundary. A step that becomes
+pending after a boundary block was sent and before the next block is sent
+(for example while the stream is held after the block of index 79) therefore
+lands before that next block, and not one basic frame or codeword later.
 
 The lane takes a new setting within 40 ``clk_core`` cycles of the write's
-acknowledge. A boundary sent between the write's request and that point may
-land the step or leave it pending, and the first boundary sent after it lands
-the step at the latest.
+acknowledge. A block that follows a boundary and is sent between the write's
+request and that point may start the step or not, and the first such block
+sent after it starts the step at the latest.
 
 The first block sent after the boundary is block n − D_new, where n is its
 taken index. It carries the new shift and phase, and ``tx_phase`` changes in
