@@ -367,6 +367,10 @@ is zero, and its rule chain restarts at its head in the active bank. Its
 counters are kept. Settings written while a lane is parked are applied from
 the first block after the wake, with no step.
 
+The lanes that the reload after a ``clk_core`` reset wakes (section 8) all wake
+in the same ``clk_core`` cycle. Lanes with equal settings and equal received
+words then send equal words in the same cycles, and their counters agree.
+
 The shared region's clock stops when every lane is parked, no transfer from
 clk_cfg is pending and no swap is armed. It restarts by itself for a register
 access or an armed swap.
