@@ -122,3 +122,49 @@ reason = "asynchronous assert, release through two stages in clk_cfg"
 # no goal of its own here. The cell count of the specification is an
 # estimate, not a target; the planned size is given in the implementation
 # plan, section 1, and has no goal either.
+
+# ---------------------------------------------------------------------------
+# Faults planted in a copy of the RTL, each caught by the run named
+# ---------------------------------------------------------------------------
+# Delay steps and the landing, interface specification section 3.6
+[[fault]]
+patch = "tests/faults/delay_landing_fill.patch"
+fails = "bench:run/test=steps"
+
+[[fault]]
+patch = "tests/faults/step_after_boundary.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/step_at_wake.patch"
+fails = "bench:run/test=steps"
+
+[[fault]]
+patch = "tests/faults/step_bits_only.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/step_phase_only.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/step_replaced.patch"
+fails = "bench:run/test=rsfec"
+
+# Descrambler history left from before a wake, sections 3.3 and 4
+[[fault]]
+patch = "tests/faults/stale_history.patch"
+fails = "bench:run/test=steps"
+
+# Lanes woken by one reload wake in the same cycle, section 4
+[[fault]]
+patch = "tests/faults/mut_lane1_gate.patch"
+fails = "bench:run/test=idle"
+
+[[fault]]
+patch = "tests/faults/mut_lane2_gate.patch"
+fails = "bench:run/test=idle"
+
+[[fault]]
+patch = "tests/faults/mut_wake_count.patch"
+fails = "bench:run/test=idle"
