@@ -234,7 +234,10 @@ lands before that next block, and not one basic frame or codeword later.
 The lane takes a new setting within 40 ``clk_core`` cycles of the write's
 acknowledge. A block that follows a boundary and is sent between the write's
 request and that point may start the step or not, and the first such block
-sent after it starts the step at the latest.
+sent after it starts the step at the latest. If the step of an earlier
+setting is still pending, such a block may start that step, the step to the
+new setting, or no step, and after a step to the earlier setting the new
+one lands at the next boundary.
 
 The first block sent after the boundary is block n − D_new, where n is its
 taken index. It carries the new shift and phase, and ``tx_phase`` changes in
