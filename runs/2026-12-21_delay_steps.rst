@@ -64,7 +64,12 @@ step_at_wake           steps                       none
 step_bits_only         steps, fcs, rsfec           none
 step_phase_only        steps, fcs, rsfec, idle     idle
 step_replaced          steps, fcs, rsfec           steps
+step_ready_replaced    rsfec                       none
 =====================  ==========================  ====================
+
+The row step_ready_replaced was added with section 5. Its patch was run on
+a copy of commit d868f9a, and its last column gives the bench at 7f56c29, which
+holds every other test of this record.
 
 The first failures of the two gap patches read:
 
@@ -97,15 +102,69 @@ rsfec    48 us              53 us              2.0 s         2.6 s
 The other nine runs are unchanged. All twelve took 28.9 s before and
 30.9 s after in the serial runs.
 
-5 Open and unchecked
+5 Replacing writes
+==================
+
+The delay line clears ``step_ready`` when the setting changes and sets it
+again once the divider has finished on the new distance, about ten
+cycles later. A block after a boundary that is read in that time starts no step,
+and the step lands at the next boundary. The held steps all landed long
+after the divider had finished, so a delay line that kept ``step_ready``
+over the change, and landed with the jump of the replaced setting, passed
+all twelve runs.
+
+The ``rsfec`` run now holds every lane after the block of index 79, writes
+a first setting, and once its step is ready replaces it with a second.
+Each lane resumes its stream at its own delay from the second acknowledge,
+from 62 cycles before it to 43 after in steps of 3 cycles, over six
+rounds. The specification, section 3.6, now states that the block after
+the boundary may then start the pending step, the new one or none, and the
+model follows all three. The 36 resumes on the design landed as given in
+the following table.
+
+=============================================  =======  =========================
+Landing with the block after the boundary      Resumes  Cycles from acknowledge
+=============================================  =======  =========================
+first setting, the second a codeword later     2        -62, -59
+second setting                                 31       -47 to +43
+none, the second setting a codeword later      3        -56, -53, -50
+=============================================  =======  =========================
+
+With step_ready_replaced the three lanes resumed inside the divider's time
+land at once with a partial jump, so their parity falls on the wrong
+blocks, and ``rsfec`` fails in the first round:
+
+.. code-block:: text
+
+   BENCH FAIL: lane 2 word 2364 at cycle 51966: got 26ebf90a2d3f392c8 phase 46,
+               expected 096bf90a2d3f392c8 phase 46 (block 2364, tag 2317, position 18004d, shift 0)
+   BENCH FAIL: lane 4 word 2276 at cycle 52096: got 3612227c388533312 phase 32,
+               expected 109c1341b88533312 phase 32 (block 2276, tag 2134, position 140036, shift 42)
+   BENCH FAIL: lane 3 word 2381 at cycle 52107: got 35e153ad9e8d87e83 phase 47,
+               expected 15762b0df09d87e83 phase 47 (block 2381, tag 2158, position 15004e, shift 32)
+
+The other eleven runs pass on the patch, and the design passes all twelve.
+The row left tb/pending.
+
+The replacing writes lengthen ``rsfec`` from 53 us to 62 us simulated. On
+the shared machine the wall time of ``rsfec`` went from 2.3 s to 3.0 s
+(the fastest of three serial runs) or from 3.2 s to 4.1 s (their mean),
+and the other eleven runs are unchanged in simulated time. The sign-off
+bench group (``--only design,bench``) passed at d868f9a with ``rsfec`` at
+3.3 s.
+
+6 Open and unchecked
 ====================
 
-* A delay line whose ``step_ready`` is not cleared by a change of the
-  setting passes all twelve runs. It would land a step with the jump of
-  the replaced setting only if a landing read fell in the divider's time
-  after the change, and no run places one there, since the held steps
-  land long after the divider has finished. The row stands in
-  tb/pending.
+* The replacing writes are run on RS-FEC lanes only, where the parity
+  shows a wrong minor position at once. A wrong codeword count shows only
+  through the rule keyed to it, and a CPRI lane would show a wrong
+  position only through its rules.
+* The resumes are spaced 3 cycles apart, so the divider's time of about
+  ten cycles holds three of them. A divider that finished in fewer than
+  three cycles could fall between two resumes. The run prints the three
+  counts but does not require a resume without a landing, because the
+  specification allows a lane that never skips one.
 * The step at the wake is run on CPRI lanes only, and the landing fill
   check on CPRI and eCPRI lanes only.
 * The far end drops the eCPRI frame whose block falls on a change of
