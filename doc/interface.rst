@@ -448,7 +448,9 @@ Offset      Name               Type  Reset  Fields
 0xC         ``LANE_HITS``      RO    0      [31:0] impairment hits, wrapping
 ==========  =================  ====  =====  ==================================================
 
-The counters are cleared only by a clk_core reset.
+The counters are cleared only by a clk_core reset. Each counts its event
+within 16 clk_core cycles of the cycle in which ``rx_valid`` sampled the word
+that caused it.
 
 6.3 Program banks and swap
 --------------------------
@@ -516,7 +518,8 @@ Reset            Outcome
                  the clk_core copy of every lane setting is loaded again from clk_cfg, and the
                  register port acknowledges no access to a clk_core register, nor a command or
                  staging write, until that is done. An access that was in progress when the
-                 reset came is completed after the reload. Lanes with ``run`` = 1 then wake.
+                 port saw the reset is completed after the reload. Lanes with ``run`` = 1 then
+                 wake.
 ``rst_cfg_n``    The register port acknowledges nothing during the reset. The clk_cfg copies of
                  the lane settings and of ``TB_LOAD`` are then loaded again from clk_core and
                  clk_ref, and no access is acknowledged until that is done. ``FRAME_COUNT`` is
@@ -531,6 +534,14 @@ The register port's first acknowledge after power-up comes about 3.7 us after
 the last reset is released, and a reload after a clk_core reset takes about
 1,800 clk_core cycles. A frame strobe made in the last 2 clk_ref cycles before
 a clk_ref reset is lost with it.
+
+The register port sees a clk_core or clk_ref reset at the second rising
+clk_cfg edge after the first rising edge of that domain's clock in the reset.
+An acknowledge up to that edge belongs to an access that was done before the
+reset, and the reset acts on its result as on any earlier one (a swap so
+acknowledged is undone when the active bank returns to A). After that edge
+no access that needs the domain is acknowledged until the reset is released
+and the reload is done.
 
 A reset never invents or replays a transfer between domains: after any reset,
 however short, the domains resume with every earlier transfer taken exactly
