@@ -168,3 +168,78 @@ fails = "bench:run/test=idle"
 [[fault]]
 patch = "tests/faults/mut_wake_count.patch"
 fails = "bench:run/test=idle"
+
+# Replacing write within the divider's time, section 3.6
+[[fault]]
+patch = "tests/faults/step_ready_replaced.patch"
+fails = "bench:run/test=rsfec"
+
+# Accesses against each reset, sections 6.1 and 8
+[[fault]]
+patch = "tests/faults/load_local_in_ref_reset.patch"
+fails = "bench:run/test=reset_ref"
+
+[[fault]]
+patch = "tests/faults/load_reply_hold.patch"
+fails = "bench:run/test=reset_ref"
+
+[[fault]]
+patch = "tests/faults/ref_reload_skipped.patch"
+fails = "bench:run/test=reset_ref"
+
+[[fault]]
+patch = "tests/faults/cfg_ack_in_reset.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/cfg_readback_skipped.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/command_local_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/staging_local_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/status_local_in_core_reset.patch"
+fails = "bench:run/test=idle"
+
+[[fault]]
+patch = "tests/faults/lane_read_in_reload.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/cut_access_acked.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/reply_hold.patch"
+fails = "bench:run/test=reset_core"
+
+# Counters and status at known cycles, and position counts through their wraps, sections 3.4 and 6.2
+[[fault]]
+patch = "tests/faults/lockloss_at_relock.patch"
+fails = "bench:run/test=lock"
+
+[[fault]]
+patch = "tests/faults/status_locked_stuck.patch"
+fails = "bench:run/test=lock"
+
+[[fault]]
+patch = "tests/faults/codeword_count_bit5.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/frame_count_saturates.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/x_wrap_keeps_z.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/z_start_saturates.patch"
+fails = "bench:run/test=rsfec"
