@@ -246,3 +246,80 @@ the release 1.1 commit.
      - The words in flight are discarded by the valid bits, which keep their
        clears; the data registers that lost theirs are never sent alone.
      - bench ``idle`` (park in mid-traffic on lane 2)
+
+3 Bench gaps closed at release 1.2
+==================================
+
+Release 1.2 keeps the RTL and layout of release 1.1.1 and strengthens the
+bench. The gaps that it closes were listed in the bench's pending list,
+found as survivors of the mutation draws at the default seed and at seeds
+2 and 3, or found while the new tests were written. Each is given in the
+following table with the run that now covers it. Every new check failed
+on a copy of the RTL with a deliberate fault, which the sign-off runs as a
+planted fault, and none failed on the frozen RTL, so the release needs no
+functional change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 24 30
+
+   * - Row
+     - Gap
+     - Planted faults
+     - Covered by
+   * - G1
+     - A ``TB_LOAD`` write presented in a clk_ref reset, or whose request
+       was up when the reset came, was not checked for an early
+       acknowledge, and a receiver that passed a reply in the cycle in
+       which the port saw the reset survived the seed 3 draw.
+     - ``load_local_in_ref_reset``, ``load_reply_hold``,
+       ``ref_reload_skipped``
+     - bench ``reset_ref`` (reset at clk_cfg edges 5 to 11 of the access)
+   * - G2
+     - Register accesses, commands and staging writes presented in a
+       clk_core reset in mid-traffic were not checked for an early
+       acknowledge or for landing once.
+     - ``status_local_in_core_reset``, ``lane_read_in_reload``,
+       ``command_local_in_core_reset``, ``staging_local_in_core_reset``,
+       ``cut_access_acked``, ``reply_hold``
+     - bench ``reset_core`` and ``idle``
+   * - G3
+     - Accesses presented while clk_cfg is held in reset, and the read-back
+       of the clk_cfg copies after it, were not checked.
+     - ``cfg_ack_in_reset``, ``cfg_readback_skipped``
+     - bench ``reset_cfg``
+   * - G4
+     - A step whose setting changed after a boundary block was sent and
+       before the next block was not specified, and steps were not run with
+       the stream held at a boundary.
+     - ``step_after_boundary``, ``step_at_wake``, ``step_bits_only``,
+       ``step_phase_only``, ``step_replaced``
+     - bench ``steps`` (CPRI), ``rsfec`` and ``fcs`` (eCPRI), every lane
+   * - G5
+     - A delay line whose fill check at a landing took only the old read
+       address passed all runs.
+     - ``delay_landing_fill``
+     - bench ``steps`` and ``fcs`` (a step to 255 blocks soon after a wake)
+   * - G6
+     - No run targeted a descrambler history left from before a wake.
+     - ``stale_history``
+     - bench ``steps`` (lanes parked at a lock count of 63)
+   * - G7
+     - A delay line whose step ready flag survived a replacing write passed
+       all runs.
+     - ``step_ready_replaced``
+     - bench ``rsfec`` (restarts across the replacing write's window)
+   * - G8
+     - Counters and ``LANE_STATUS`` were polled, not read at known cycles,
+       and the wraps of Z, X and the eCPRI frame count were not run.
+     - ``lockloss_at_relock``, ``status_locked_stuck``,
+       ``codeword_count_bit5``, ``frame_count_saturates``,
+       ``x_wrap_keeps_z``, ``z_start_saturates``
+     - bench ``lock`` and ``rsfec``
+   * - G9
+     - A lane that woke one or seven cycles before the others after a
+       reload (survivors of a lane's gate held open and a short wake count)
+       was not seen, since the specification bounded the wake from above
+       only.
+     - ``mut_lane1_gate``, ``mut_lane2_gate``, ``mut_wake_count``
+     - bench ``idle`` (six lanes woken by one reload)

@@ -109,10 +109,12 @@ the specification binds either, so it stays a survivor.
 4 Results
 =========
 
-The three draws were run again with the bench of commit 0695816, as
-sign-off runs h_mut_sdefault, h_mut_s2 and h_mut_s3. The caught counts are
-given in the following table, against runs so9, mut_s2 and mut_s3 before
-the change.
+The three draws were run again with the bench of commit 0695816, each
+as a sign-off run of the mutation check alone. The caught counts are given
+in the following table, against the draws of the released bench at commit
+57f6736 (run so9 for the default draw, and runs of the mutation check
+alone at seeds 2 and 3). The counts of the whole release 1.2 bench are in
+the run record "Release 1.2: bench gaps closed".
 
 =========  ===========  ===========  ==============  ==============
 Draw       Full before  Full after   Control before  Control after
