@@ -753,3 +753,9 @@ insertion and skew, the spread of the gate outputs, the share of gated
 ``clk_core`` flops, the idle power ratio, utilization and outline, a scan shift
 simulation through every chain, and a four-state simulation in which no
 control output is unknown after reset.
+
+The bench has twelve runs, each a group of tests checked against the
+reference model. Every check added since release 1.1.1 was seen to fail
+on a copy of the RTL with one deliberate fault. The faults are kept as
+patches in tests/faults, and the sign-off configuration plants each in a
+copy of the project and names the run that must fail on it.

@@ -36,6 +36,8 @@ M5 straps across macros     finish, ECO  +44.7     0         +11.6     0        
 1.1 no buffers, final RTL   finish       +29.3     0         +10.0     0         0      18,916 um2, 57%
 1.1 final layout, so9       finish       +25.3     0         +6.8      0         0      19,049 um2, 58%
 1.1.1 release, so11         finish       +25.3     0         +6.8      0         0      19,049 um2, 58%
+1.2 record, so12            finish       +25.3     0         +6.8      0         0      19,049 um2, 58%
+1.2 release, so14           finish       +25.3     0         +6.8      0         0      19,049 um2, 58%
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
 The records beside this table give the cause and fix of each change. The
@@ -46,4 +48,6 @@ The second such row, at the final RTL, routed clean, but its workload
 standard-cell power at TT was 36.730 mW against 36.476 mW of the final
 layout, since repair then sized 933 more flops up to SDFHx2, so it was not
 adopted. The release run so11 of 1.1.1 built a layout identical to that
-of so9; its record is "Release 1.1.1".
+of so9; its record is "Release 1.1.1". The runs so12 and so14 of release
+1.2 built it again unchanged; their record is "Release 1.2: bench gaps
+closed".
