@@ -413,6 +413,10 @@ read of a clk_core register returns the value at one cycle between the request
 and the acknowledge. An unmapped address reads 0 and ignores writes, and is
 acknowledged. Reserved bits read 0.
 
+Each access is done once and acknowledged once, also when a reset meets it.
+Section 8.1 gives what each reset does to an access whose request is high when
+the reset asserts, and what the master sees and must do.
+
 6.2 Register map
 ----------------
 
@@ -559,4 +563,89 @@ and the reload is done.
 
 A reset never invents or replays a transfer between domains: after any reset,
 however short, the domains resume with every earlier transfer taken exactly
-once or, for one cut by the reset, repeated from the clk_cfg side.
+once. A transfer that a clk_core or clk_ref reset cut is sent again from the
+clk_cfg side after the reload, and one that a clk_cfg reset cut after
+clk_core took it is recognized there as a repeat (section 8.1).
+
+8.1 Accesses that a reset meets
+-------------------------------
+
+An access passes three stages: *waiting* (the port has not sent it to the
+domain that holds its register, or the port serves it itself), *sent* (sent,
+and its acknowledge not yet given) and *acknowledged*. The following table
+gives the outcome of each reset alone for an access whose request is high
+when the reset asserts. In every case the access is done once and
+acknowledged once, provided the master holds the request until its
+acknowledge, as section 6.1 asks.
+
+===============  ============  =================================================================
+Reset            Stage         Outcome
+===============  ============  =================================================================
+``rst_cfg_n``    waiting       Nothing is acknowledged during the reset. After the release and
+                               the read-back, the access is done and acknowledged.
+``rst_cfg_n``    sent          If clk_core did not take the access before the reset reached it,
+                               it is done after the release and the read-back. If clk_core did
+                               it, it is not done again: the access that the master presents
+                               after the release carries the same *access turn* (below), and
+                               clk_core takes a write so marked as a read of its address, which
+                               changes nothing, and acknowledges it. A ``TB_LOAD`` write is
+                               written again, which leaves the clk_ref copy as it was.
+``rst_cfg_n``    acknowledged  Done before the reset. The master has moved on.
+``rst_core_n``   waiting       Held until the reload is done, then done on the state that the
+                               reset left, and acknowledged.
+``rst_core_n``   sent          The port sees the reset (section 8), drops the transfer and sends
+                               it again after the reload. It is done once, on the state that
+                               the reset left: a swap makes bank B active, an arm arms, a clear
+                               of ``STATUS.rejected`` finds it clear. What clk_core did with the
+                               access before the reset is undone by the reset, except that the
+                               program banks keep their contents: a commit writes its entry
+                               again, from the staged rule that the reset cleared.
+``rst_core_n``   acknowledged  Done before the port saw the reset, and undone by the reset like
+                               any earlier result (a swap so acknowledged is undone when the
+                               active bank returns to A). The edge rule above applies.
+``rst_ref_n``    waiting       A ``TB_LOAD`` write is held until the reload of the clk_ref copy
+                               is done, then written and acknowledged. Other accesses go on.
+``rst_ref_n``    sent          A ``TB_LOAD`` write is dropped and written again after the
+                               reload, so that the clk_ref copy ends with its value.
+``rst_ref_n``    acknowledged  Done. The reload gives clk_ref the value again.
+===============  ============  =================================================================
+
+The accesses whose repeat would change state are the ``COMMAND`` writes (swap
+now, arm, disarm, clear of ``STATUS.rejected``) and the commit, the write to
+``STAGE_DATA7``. A swap now done twice would leave the active bank as it was;
+an arm done again after its swap was taken would arm a second swap; a commit
+done again after a clk_core reset writes words 0 to 6 of its entry as 0. A
+disarm or a clear of ``STATUS.rejected`` done again would change nothing,
+since no other access comes between the two and only a staging write sets
+the flag, but they are taken as repeats all the same. The other writes (lane
+registers, ``STAGE_DATA0`` to ``STAGE_DATA6``, ``STAGE_INDEX``, ``TB_LOAD``)
+write the same value again, and reads change nothing.
+
+The access turn is one bit of the register port. It changes at each
+acknowledge of an access that goes to clk_core and goes with each such
+access. A clk_cfg reset leaves it as it is, and a clk_core reset clears it
+together with clk_core's record of the turn of the last port access that it
+did. An access to clk_core that carries the recorded turn is therefore one
+that a clk_cfg reset cut after clk_core did it.
+
+The port cannot tell the access that the master still presents after a
+clk_cfg reset from a new one: only the master knows whether it gave the first
+one up. A master that holds its request through the reset sees one
+acknowledge, after the read-back, and the access done once. A master that
+gives an access up at a clk_cfg reset does not know whether it was done, and
+its first access after the release must be a read of ``STATUS``: the active
+bank, the armed state and the rejected flag show what the cut access did, and
+the read's acknowledge changes the turn. A write presented first after the
+release would instead be taken for the cut access if clk_core did that one,
+and acknowledged without being done.
+
+After a clk_core reset the staged rule is cleared, so a master that commits a
+rule after such a reset writes ``STAGE_DATA0`` to ``STAGE_DATA6`` again
+first. The master learns of the reset from the system that gave it, and sees
+``STATUS.core ready`` at 0 until the reload is done.
+
+An access presented in the first clk_cfg cycle after a release follows the
+same rules: after ``rst_cfg_n`` it is acknowledged only once the read-back is
+done; after ``rst_core_n`` an access that needs clk_core only once the reload
+is done; after ``rst_ref_n`` a ``TB_LOAD`` write only once its reload is done,
+while other accesses go on.
