@@ -89,7 +89,7 @@ $(FLOW_DIR)/place.png: $(PLACE_ODB) flow/image.tcl
 # ---------------------------------------------------------------------------
 # Clock tree, routing and final database
 # ---------------------------------------------------------------------------
-.PHONY: cts route lead finish gds views eco signoff
+.PHONY: cts route lead finish gds views eco signoff eco-checks base-layout
 
 CTS_TREE_ODB := $(FLOW_DIR)/3_1_cts_tree.odb
 CTS_ODB      := $(FLOW_DIR)/3_cts.odb
@@ -215,6 +215,46 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5 $(ECO_SRC)/rtl.done
 	($(call SYNTHESIZE_IN,$(ECO_SRC),$(ECO_SYNTH_DIR)) $(NUM_LANES)) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 	@cat $(ECO_SYNTH_DIR)/counts.txt
 
+# The ECO layout: the edits that the patched netlist asks of the final
+# database, made and routed by the layout ECO stage, then filled and written
+# by the finish stage into build/eco/flow
+ECO_FLOW_DIR  := $(ECO_DIR)/flow
+ECO_EDITS     := $(ECO_FLOW_DIR)/eco_edits.tcl
+ECO_ODB       := $(ECO_FLOW_DIR)/5_eco.odb
+ECO_FINAL_ODB := $(ECO_FLOW_DIR)/6_final.odb
+ECO_CONE_LIBS  = $(CELL_LIBS) $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_256x34.lib fakeram7_64x256.lib)
+
+.PHONY: eco-edits eco-layout eco-finish
+
+$(ECO_FLOW_DIR)/edits.md5: $(ECO_NETLIST) $(FINAL_ODB) scripts/eco_cones.py FORCE
+	$(stamp)
+
+eco-edits: $(ECO_EDITS)
+
+$(ECO_EDITS): $(ECO_FLOW_DIR)/edits.md5
+	python3 scripts/eco_cones.py --patched $(ECO_NETLIST) --layout $(FLOW_DIR)/6_final.v \
+	  $(addprefix --lib ,$(ECO_CONE_LIBS)) --scan-twin DFFHQNx1_ASAP7_75t_R=SDFHx1_ASAP7_75t_R \
+	  --out $@ 2>&1 | tee $(ECO_FLOW_DIR)/eco_edits.log
+
+$(ECO_FLOW_DIR)/eco.md5: $(ECO_EDITS) $(FINAL_ODB) flow/settings.tcl flow/cts_settings.tcl flow/regions.tcl \
+    flow/eco_functional.tcl FORCE
+	$(stamp)
+
+eco-layout: $(ECO_ODB)
+
+$(ECO_ODB): $(ECO_FLOW_DIR)/eco.md5
+	ECO_START=$(FINAL_ODB) ECO_EDITS=$(ECO_EDITS) FLOW_DIR=$(ECO_FLOW_DIR) \
+	  $(RUN_ROUTE) flow/eco_functional.tcl 2>&1 | tee $(ECO_FLOW_DIR)/5_eco.log
+
+$(ECO_FLOW_DIR)/finish.md5: $(ECO_ODB) constraints/func.sdc flow/settings.tcl flow/cts_settings.tcl \
+    flow/scan_enable.tcl flow/finish.tcl FORCE
+	$(stamp)
+
+eco-finish: $(ECO_FINAL_ODB)
+
+$(ECO_FINAL_ODB): $(ECO_FLOW_DIR)/finish.md5
+	FINISH_INPUT=$(ECO_ODB) FLOW_DIR=$(ECO_FLOW_DIR) $(RUN_STAGE) flow/finish.tcl 2>&1 | tee $(ECO_FLOW_DIR)/6_final.log
+
 # ---------------------------------------------------------------------------
 # GDS and hand-off views
 # ---------------------------------------------------------------------------
@@ -237,10 +277,24 @@ $(FLOW_DIR)/gds.md5: $(FINAL_ODB) scripts/gds_merge.py FORCE
 
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FLOW_DIR)/gds.md5
-	$(PYTHON) scripts/gds_merge.py --def $(FLOW_DIR)/6_final.def --top inkster_fhi \
+# GDS of the final DEF in folder $(1), written to $@
+GDS_MERGE = $(PYTHON) scripts/gds_merge.py --def $(1)/6_final.def --top inkster_fhi \
 	  --tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	  --out $@ 2>&1 | tee $(FLOW_DIR)/6_final_gds.log
+	  --out $@ 2>&1 | tee $(1)/6_final_gds.log
+
+$(FINAL_GDS): $(FLOW_DIR)/gds.md5
+	$(call GDS_MERGE,$(FLOW_DIR))
+
+ECO_GDS := $(ECO_FLOW_DIR)/6_final.gds
+
+$(ECO_FLOW_DIR)/gds.md5: $(ECO_FINAL_ODB) scripts/gds_merge.py FORCE
+	$(stamp)
+
+.PHONY: eco-gds
+eco-gds: $(ECO_GDS)
+
+$(ECO_GDS): $(ECO_FLOW_DIR)/gds.md5
+	$(call GDS_MERGE,$(ECO_FLOW_DIR))
 
 $(VIEWS_DIR)/views.md5: $(FINAL_ODB) $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc \
     flow/settings.tcl flow/views.tcl flow/views_block.tcl FORCE
@@ -253,44 +307,80 @@ views: $(VIEWS_DIR)/views.done
 # mode's SDC in another. The tool leaves the derate out of clock-to-output
 # arcs but keeps it in input checks, so the models carry nominal delays of
 # their corner throughout, and the chip applies its own derate to them.
-$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.md5
-	sed '/^set_driving_cell /d; /^set_timing_derate /d' constraints/func.sdc > $(VIEWS_DIR)/func_model.sdc
-	@if grep -q 'set_driving_cell\|set_timing_derate' $(VIEWS_DIR)/func_model.sdc; then \
-	  echo "views: a driving cell or derate is left in $(VIEWS_DIR)/func_model.sdc"; exit 1; fi
+# $(1) is the layout folder and $(2) the views folder.
+define write_views
+	sed '/^set_driving_cell /d; /^set_timing_derate /d' constraints/func.sdc > $(2)/func_model.sdc
+	@if grep -q 'set_driving_cell\|set_timing_derate' $(2)/func_model.sdc; then \
+	  echo "views: a driving cell or derate is left in $(2)/func_model.sdc"; exit 1; fi
 	for corner in ss ff; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/func_model.sdc \
-	    $(RUN_STAGE) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$corner.log; \
+	  FLOW_DIR=$(1) VIEW_CORNER=$$corner VIEW_DIR=$(2) VIEW_SDC=$(2)/func_model.sdc \
+	    $(RUN_STAGE) flow/views.tcl 2>&1 | tee $(2)/views_$$corner.log; \
 	done
 	for mode in func shift; do \
-	  VIEW_MODE=$$mode VIEW_DIR=$(VIEWS_DIR) $(RUN_STAGE) flow/views_block.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$mode.log; \
+	  FLOW_DIR=$(1) VIEW_MODE=$$mode VIEW_DIR=$(2) $(RUN_STAGE) flow/views_block.tcl 2>&1 | tee $(2)/views_$$mode.log; \
 	done
-	cp $(FINAL_GDS) $(VIEWS_DIR)/inkster_fhi.gds
-	cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/inkster_fhi.v
-	ls -l $(VIEWS_DIR)
+	cp $(1)/6_final.gds $(2)/inkster_fhi.gds
+	cp $(1)/6_final.v $(2)/inkster_fhi.v
+	ls -l $(2)
 	touch $@
+endef
+
+$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.md5
+	$(call write_views,$(FLOW_DIR),$(VIEWS_DIR))
+
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+$(ECO_VIEWS_DIR)/views.md5: $(ECO_FINAL_ODB) $(ECO_GDS) constraints/func.sdc constraints/shift.sdc \
+    flow/settings.tcl flow/views.tcl flow/views_block.tcl FORCE
+	$(stamp)
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS_DIR)/views.done
+
+$(ECO_VIEWS_DIR)/views.done: $(ECO_VIEWS_DIR)/views.md5
+	$(call write_views,$(ECO_FLOW_DIR),$(ECO_VIEWS_DIR))
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Every stage from the RTL to the GDS, the ECO while timing or a limit
-# misses, the sign-off command in full and then the project's own checks,
-# the clock report on the final extracted wires. An ECO that leaves a
-# violation, the verdict and the checks all count, and each of them runs
-# whatever the others gave. The sign-off command stands on a line of its
-# own, without $(MAKE), so that make -n only prints it. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
-SIGNOFF_CHECKS := check-floorplan clock-report gated-share slvt-share scan-sim idle-power xprop check-views
-SIGNOFF_FAILED := build/signoff.failed
-SIGNOFF_FLAGS  ?=
+# Every stage from the RTL to the GDS of both designs, the timing ECO of the
+# frozen design while timing or a limit misses, the sign-off command in full
+# on each design and then the project's own checks on each layout, the clock
+# report on the final extracted wires. The frozen design keeps its listed
+# miss open, so it is judged without the release bars, and the ECO design's
+# verdict is the release verdict. An ECO that leaves a violation, the
+# verdicts and the checks all count, and each of them runs whatever the
+# others gave. The sign-off command stands on a line of its own, without
+# $(MAKE), so that make -n only prints it. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv.
+SIGNOFF_CHECKS     := check-floorplan base-layout clock-report gated-share slvt-share scan-sim idle-power xprop \
+                      check-views
+ECO_SIGNOFF_CHECKS := clock-report gated-share slvt-share scan-sim idle-power xprop check-views
+SIGNOFF_FAILED     := build/signoff.failed
+SIGNOFF_FLAGS      ?=
+BASE_SIGNOFF_FLAGS  = $(filter-out --release,$(SIGNOFF_FLAGS))
+ECO_RTL             = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
 signoff:
 	$(MAKE) --no-print-directory finish
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory gds views
-	signoff run signoff/inkster_fhi.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory gds views eco-views
+	signoff run signoff/inkster_fhi.toml $(BASE_SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) CLOCK_SPEF=$(FLOW_DIR)/6_final.spef || touch $(SIGNOFF_FAILED)
-	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the ECO, the sign-off verdict or a check failed"; exit 1; fi
+	signoff run signoff/inkster_fhi_eco.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-checks || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the ECO, a sign-off verdict or a check failed"; exit 1; fi
+
+# The project's own checks on the ECO layout, each in a folder of its own
+eco-checks:
+	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF_CHECKS) FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	  VIEWS_CHECK_DIR=$(ECO_DIR)/check_views SCAN_DIR=$(ECO_DIR)/scan POWER_DIR=$(ECO_DIR)/power \
+	  XPROP_DIR=$(ECO_DIR)/xprop RTL='$(ECO_RTL)' CLOCK_SPEF=$(ECO_FLOW_DIR)/6_final.spef
+
+# The frozen design's final DEF and database are those of release 1.2
+base-layout:
+	md5sum -c runs/base_layout.md5
 
 # Through global placement, which ends with the constraint, macro and
 # supply checks
@@ -337,12 +427,13 @@ signoff-ci:
 	signoff run signoff/inkster_fhi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Four-state run of the RTL: no control output is unknown after reset
+XPROP_DIR   ?= build/xprop
 XPROP_FILES := $(RTL) sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv sim/ICGx4_ASAP7_75t_R.sv tests/xprop_tb.sv
 
 xprop:
-	@mkdir -p build/xprop
-	$(SIMULATE) $(XPROP_FILES) --top xprop_tb 2>&1 | tee build/xprop/xprop.log
-	@grep -q "XPROP PASS" build/xprop/xprop.log
+	@mkdir -p $(XPROP_DIR)
+	$(SIMULATE) $(XPROP_FILES) --top xprop_tb 2>&1 | tee $(XPROP_DIR)/xprop.log
+	@grep -q "XPROP PASS" $(XPROP_DIR)/xprop.log
 
 # The same run without any reset must fail
 xprop-bad:
@@ -358,7 +449,7 @@ xprop-bad:
 # ---------------------------------------------------------------------------
 .PHONY: scan-netlist scan-sim scan-sim-bad
 
-SCAN_DIR := build/scan
+SCAN_DIR ?= build/scan
 SCAN_DEF ?= $(FLOW_DIR)/6_final.def
 
 # Standard cells of every Vt flavour, at SS like synthesis
@@ -401,7 +492,7 @@ scan-sim-bad: scan-netlist
 # ---------------------------------------------------------------------------
 .PHONY: power-models idle-power idle-power-bad
 
-POWER_DIR := build/power
+POWER_DIR ?= build/power
 POWER_DEF ?= $(FLOW_DIR)/6_final.def
 
 POWER_FILES := $(POWER_DIR)/cells.v sim/ICGx4_ASAP7_75t_R.sv sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv \
@@ -488,7 +579,7 @@ slvt-share:
 # ---------------------------------------------------------------------------
 .PHONY: check-views check-views-bad
 
-VIEWS_CHECK_DIR := build/check_views
+VIEWS_CHECK_DIR ?= build/check_views
 VIEWS_CHECK     = VIEWS_TIMER='$(RUN_STAGE)' python3 scripts/check_views.py \
                   --views $(VIEWS_DIR) --db $(FLOW_DIR)/6_final.odb
 
