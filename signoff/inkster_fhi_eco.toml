@@ -33,3 +33,31 @@ fails = "bench:run/test=reset_cfg"
 build = "make --no-print-directory eco-rtl"
 patch = "tests/faults/cfg_readback_skipped.patch"
 fails = "bench:run/test=reset_cfg"
+
+# ---------------------------------------------------------------------------
+# Start of the ECO
+# ---------------------------------------------------------------------------
+# The final database of the frozen RTL, as make builds it. The added
+# registers hang on the clock trees' leaf nets, and one gate of the old
+# request_write cone drives nothing after the change.
+[frozen]
+start  = "build/flow/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_shared.u_cdc._0895_", "u_shared.u_cdc.done_turn*", "u_shared.u_cdc.done_valid*",
+          "u_shared.u_cdc.request_bus?55?*", "u_shared.u_cdc.request_bus?56?*",
+          "u_shared.u_cdc.request_port*", "u_shared.u_cdc.request_turn*", "u_shared.u_regs.port_turn*"]
+reason = "the patch adds seven registers on existing leaf nets of the clock trees, and its new request_write cone leaves one old gate without a load, which the ECO removes"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+# The patch's cone in the netlist of the patched RTL: 7 registers and 96
+# gates, with a tenth more for repairs. One old gate fed only the changed
+# register; ten allow for a sweep that reaches further.
+[[goal]]
+figure = "cells_added"
+max    = 113
+
+[[goal]]
+figure = "cells_removed"
+max    = 10
