@@ -279,7 +279,8 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.md5
 # whatever the others gave. The sign-off command stands on a line of its
 # own, without $(MAKE), so that make -n only prints it. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
-SIGNOFF_CHECKS := check-floorplan clock-report gated-share slvt-share scan-sim idle-power xprop check-views
+SIGNOFF_CHECKS := check-floorplan clock-report gated-share slvt-share scan-sim idle-power xprop check-views \
+                  bench-long bench-long-eco
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_FLAGS  ?=
 
@@ -352,6 +353,52 @@ xprop-bad:
 	fi
 	@grep "XPROP FAIL" build/xprop/xprop_bad.log
 	@echo "the four-state check failed the run without reset as expected"
+
+# ---------------------------------------------------------------------------
+# Long bench run
+# ---------------------------------------------------------------------------
+# The sign-off command takes at most twelve runs of the bench, and all twelve
+# are listed. The codeword_wrap run, which takes RS-FEC lanes through the
+# wrap of their codeword count 54,067 clk_core cycles after lock, therefore
+# runs here in the simulator. BENCH_LONG_RTL names the design's RTL.
+.PHONY: bench-long bench-long-eco bench-long-bad
+
+BENCH_LONG_RTL ?= $(RTL)
+BENCH_LONG_DIR ?= build/bench_long
+BENCH_LONG_LOG  = $(BENCH_LONG_DIR)/codeword_wrap.log
+BENCH_FILES    := sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv sim/ICGx4_ASAP7_75t_R.sv \
+                  model/fhi_model.sv tb/fhi_stimulus.sv tb/inkster_fhi_tb.sv
+
+bench-long:
+	@mkdir -p $(BENCH_LONG_DIR)
+	@start=$$(date +%s%N); status=0; \
+	$(SIMULATE) $(BENCH_LONG_RTL) $(BENCH_FILES) --top inkster_fhi_tb +test=codeword_wrap 2>&1 \
+	  | tee $(BENCH_LONG_LOG) || status=$$?; \
+	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	echo "bench-long: codeword_wrap ran $$((tenths / 10)).$$((tenths % 10)) s"; \
+	if [ $$status -ne 0 ]; then echo "bench-long: codeword_wrap ended with status $$status"; exit 1; fi; \
+	if ! grep -q '^BENCH PASS$$' $(BENCH_LONG_LOG); then echo "bench-long: no BENCH PASS in $(BENCH_LONG_LOG)"; exit 1; fi
+
+bench-long-eco: eco-rtl
+	$(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(addprefix $(ECO_SRC)/,$(RTL))" \
+	  BENCH_LONG_DIR=$(ECO_DIR)/bench_long
+
+# A codeword count that stops at 255 must fail the run
+BENCH_LONG_BAD := build/bench_long/bad
+
+bench-long-bad:
+	rm -rf $(BENCH_LONG_BAD)
+	mkdir -p $(BENCH_LONG_BAD)
+	cp -r rtl $(BENCH_LONG_BAD)/rtl
+	patch -d $(BENCH_LONG_BAD) -p1 --no-backup-if-mismatch < tests/faults/codeword_count_saturates.patch
+	@if $(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(addprefix $(BENCH_LONG_BAD)/,$(RTL))" \
+	    BENCH_LONG_DIR=$(BENCH_LONG_BAD) > $(BENCH_LONG_BAD)/make.log 2>&1; then \
+	  echo "bench-long passed a codeword count that saturates"; exit 1; \
+	fi
+	@grep "BENCH FAIL\|bench-long:" $(BENCH_LONG_BAD)/make.log
+	@grep -q "^BENCH FAIL: lane 0 word .* position 000000, shift 0 hit" $(BENCH_LONG_BAD)/make.log
+	@grep -q "^BENCH FAIL codeword_wrap" $(BENCH_LONG_BAD)/make.log
+	@echo "bench-long failed the saturating codeword count as expected"
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation
@@ -433,7 +480,8 @@ idle-power-bad: power-models
 	@echo "idle_power failed the bad case as expected"
 
 # Every CI step runs, and the summary line counts them
-CI_STEPS := signoff-ci ci-flow ci-flow-bad equivalence early check-floorplan check-floorplan-bad xprop xprop-bad
+CI_STEPS := signoff-ci ci-flow ci-flow-bad equivalence early check-floorplan check-floorplan-bad xprop xprop-bad \
+            bench-long bench-long-eco bench-long-bad
 
 ci:
 	@scripts/ci_steps.sh $(CI_STEPS)
