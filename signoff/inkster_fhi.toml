@@ -34,3 +34,10 @@ reason = "register access held by clk_cfg until acknowledged, taken in clk_core 
 # The frozen design fails the reset_cfg run on an access that a clk_cfg reset
 # cuts (tb/pending), so the two faults that that run catches are planted in
 # the ECO design alone.
+
+# The codeword count wrap, reached only by the long bench run
+[[fault]]
+name    = "codeword_count_saturates"
+patch   = "tests/faults/codeword_count_saturates.patch"
+command = "make --no-print-directory bench-long"
+says    = "BENCH FAIL codeword_wrap"

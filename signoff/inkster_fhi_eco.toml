@@ -34,6 +34,13 @@ build = "make --no-print-directory eco-rtl"
 patch = "tests/faults/cfg_readback_skipped.patch"
 fails = "bench:run/test=reset_cfg"
 
+# The codeword count wrap, reached only by the long bench run
+[[fault]]
+name    = "codeword_count_saturates"
+patch   = "tests/faults/codeword_count_saturates.patch"
+command = "make --no-print-directory bench-long-eco"
+says    = "BENCH FAIL codeword_wrap"
+
 # ---------------------------------------------------------------------------
 # Start of the ECO
 # ---------------------------------------------------------------------------
