@@ -424,8 +424,12 @@ ci-flow-bad: $(GPL_ODB)
 early: $(GPL_ODB)
 	signoff run signoff/inkster_fhi.toml --early $(FLOW_DIR)/2_1_global_place.def
 
-signoff-ci:
-	signoff run signoff/inkster_fhi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+# The frozen design's bench with its listed miss, then the ECO design's bench,
+# coverage and mutants. The frozen design's mutants need every run to pass,
+# which its listed miss rules out, so they are left to the ECO design.
+signoff-ci: eco-rtl
+	signoff run signoff/inkster_fhi.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/inkster_fhi_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
 
 # Four-state run of the RTL: no control output is unknown after reset
 XPROP_DIR   ?= build/xprop
