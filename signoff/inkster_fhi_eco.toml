@@ -34,6 +34,28 @@ build = "make --no-print-directory eco-rtl"
 patch = "tests/faults/cfg_readback_skipped.patch"
 fails = "bench:run/test=reset_cfg"
 
+[[fault]]
+build = "make --no-print-directory eco-rtl"
+patch = "tests/faults/cut_access_before_readback.patch"
+fails = "bench:run/test=reset_cfg"
+
+# The access turn, sections 6.1 and 8.1. The turn exists only in the ECO's
+# patch, so each of these faults adds a further patch to eco/.
+[[fault]]
+build = "make --no-print-directory eco-rtl"
+patch = "tests/faults/eco_turn_cleared_in_cfg_reset.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+build = "make --no-print-directory eco-rtl"
+patch = "tests/faults/eco_repeat_done_again.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+build = "make --no-print-directory eco-rtl"
+patch = "tests/faults/eco_turn_flips_on_local.patch"
+fails = "bench:run/test=reset_cfg"
+
 # The codeword count wrap, reached only by the long bench run
 [[fault]]
 name    = "codeword_count_saturates"
