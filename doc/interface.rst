@@ -540,8 +540,8 @@ Reset            Outcome
                  wake.
 ``rst_cfg_n``    The register port acknowledges nothing during the reset. The clk_cfg copies of
                  the lane settings and of ``TB_LOAD`` are then loaded again from clk_core and
-                 clk_ref, and no access is acknowledged until that is done. ``FRAME_COUNT`` is
-                 cleared. Lanes, program and timebase run on unchanged.
+                 clk_ref, and no access is acknowledged until that is done. ``FRAME_COUNT`` and
+                 ``STAGE_INDEX`` are cleared. Lanes, program and timebase run on unchanged.
 ``rst_ref_n``    The timebase stops at 0 and makes no strobe. After the release the clk_ref copy
                  of ``TB_LOAD`` is loaded again from clk_cfg, counting starts from 0, and a
                  ``TB_LOAD`` write is not acknowledged until the reload is done. The reset makes
@@ -590,7 +590,10 @@ Reset            Stage         Outcome
                                clk_core takes a write so marked as a read of its address, which
                                changes nothing, and acknowledges it. A ``TB_LOAD`` write is
                                written again, which leaves the clk_ref copy as it was.
-``rst_cfg_n``    acknowledged  Done before the reset. The master has moved on.
+``rst_cfg_n``    acknowledged  Done before the reset. The master has moved on. An acknowledge
+                               that rose at the last clk_cfg edge before the reset took effect
+                               is still high in the reset's first cycle and counts as given
+                               before the reset.
 ``rst_core_n``   waiting       Held until the reload is done, then done on the state that the
                                reset left, and acknowledged.
 ``rst_core_n``   sent          The port sees the reset (section 8), drops the transfer and sends
@@ -638,6 +641,11 @@ bank, the armed state and the rejected flag show what the cut access did, and
 the read's acknowledge changes the turn. A write presented first after the
 release would instead be taken for the cut access if clk_core did that one,
 and acknowledged without being done.
+
+A clk_cfg reset clears ``STAGE_INDEX``, so a commit that is done after the
+release writes entry 0 of the inactive bank. A master that holds a commit
+through a clk_cfg reset therefore reads back entry 0 and its own entry
+through ``RULE_DATA`` and commits again where needed.
 
 After a clk_core reset the staged rule is cleared, so a master that commits a
 rule after such a reset writes ``STAGE_DATA0`` to ``STAGE_DATA6`` again
