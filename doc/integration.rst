@@ -320,25 +320,39 @@ The register port runs on ``clk_cfg`` with a request held until its
 acknowledge. Its protocol and register map are specified in the interface
 specification, sections 6 and 7, and its budgets are those of section 4.3.
 
+The master must hold a request through any reset until its acknowledge.
+Each access is then done once and acknowledged once (interface
+specification, section 8.1). From release 1.3 this holds for a ``clk_cfg``
+reset too: an access that ``clk_core`` did before the reset, and that the
+master still presents after it, is acknowledged without being done again. A
+master that gives up an access at a ``clk_cfg`` reset must read ``STATUS``
+first after the release, since a write presented first would be taken for
+the given-up access. A ``clk_cfg`` reset also clears ``STAGE_INDEX``.
+
 5 Scan
 ======
 
 The block has 12 scan chains of SDFHx1 flops, and no chain crosses a clock.
-The chains of run so10 are given in the following table.
+The chains are given in the following table, for the layout of release 1.2
+(run so10) and for that of release 1.3, whose functional ECO put four
+``clk_core`` flops into chain 7 and three ``clk_cfg`` flops into chain 10
+(make target ``eco-checks``, scan shift simulation).
 
-=======  ============  =============================  ======  ==============
-Chains   Clock         Contents                       Length  ``scan_out``
-=======  ============  =============================  ======  ==============
-0 to 5   ``clk_core``  lanes 0 to 5, one per chain    1,904   true
-6, 8     ``clk_core``  other ``clk_core`` flops       231     complement
-7, 9     ``clk_core``  other ``clk_core`` flops       232     true
-10       ``clk_cfg``   ``clk_cfg`` flops              536     true
-11       ``clk_ref``   ``clk_ref`` flops              80      true
-=======  ============  =============================  ======  ==============
+=======  ============  =============================  ===========  ===========  ===========
+Chains   Clock         Contents                       Length 1.2   Length 1.3   ``scan_out``
+                                                                                in 1.3
+=======  ============  =============================  ===========  ===========  ===========
+0 to 5   ``clk_core``  lanes 0 to 5, one per chain    1,904        1,904        true
+6, 8     ``clk_core``  other ``clk_core`` flops       231          231          complement
+7        ``clk_core``  other ``clk_core`` flops       232          236          true
+9        ``clk_core``  other ``clk_core`` flops       232          232          true
+10       ``clk_cfg``   ``clk_cfg`` flops              536          539          complement
+11       ``clk_ref``   ``clk_ref`` flops              80           80           true
+=======  ============  =============================  ===========  ===========  ===========
 
 The SDFHx1 has only an inverted output, so each stage inverts and a chain of
 odd length returns the complement of what was shifted in. The chains hold
-12,966 flops. The six flops of the reset synchronizers have an asynchronous
+12,966 flops in release 1.2 and 12,973 in release 1.3. The six flops of the reset synchronizers have an asynchronous
 reset and stay out of the chains.
 
 ``scan_en`` selects the scan input of every flop, and ``scan_mode`` opens
