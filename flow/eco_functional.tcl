@@ -117,12 +117,22 @@ proc reference_net {ref} {
   error "eco: reference not understood: $ref"
 }
 
+# Names from the netlist keep their brackets escaped, as the database holds
+# those of the cells that it read from the netlist
 proc create_cell {name master} {
   set cell_master [$::db findMaster $master]
   if {$cell_master eq "NULL"} {
     error "eco: no cell $master"
   }
-  return [odb::dbInst_create $::block $cell_master $name]
+  return [odb::dbInst_create $::block $cell_master [string map {[ \\[ ] \\]} $name]]
+}
+
+proc find_cell {name} {
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  return $inst
 }
 
 # ---------------------------------------------------------------------------
@@ -146,7 +156,7 @@ foreach entry $eco_added_cells {
 set swept_roots {}
 foreach entry $eco_changed_registers {
   lassign $entry name ref
-  set inst [$block findInst $name]
+  set inst [find_cell $name]
   if {$inst eq "NULL"} {
     error "eco: the layout has no register $name"
   }
@@ -286,7 +296,7 @@ foreach entry $registers {
     if {[regexp {\.(stage1|q)\$} $name]} {
       continue
     }
-    set peer [$block findInst $name]
+    set peer [find_cell $name]
     if {$peer eq "NULL" || [$peer findITerm SI] eq "NULL"} {
       continue
     }

@@ -380,6 +380,8 @@ def main():
 
     # Copy each target's cone back to outputs of registers, macros and gates,
     # and to input ports
+    register_outputs = {name: f"{args.prefix}register_{index + 1}"
+                        for index, name in enumerate(added_registers)}
     added_cells = {}
     net_refs = {}
     counter = [0]
@@ -401,7 +403,7 @@ def main():
         cell = cells[instance.master]
         if cell.sequential or cell.gate or cell.macro:
             if instance.name in new_registers:
-                net_refs[net] = ("new", f"{args.prefix}{instance.name}_{pin}")
+                net_refs[net] = ("new", register_outputs[instance.name])
             else:
                 layout_instance = layout.netlist.instances[instance.name]
                 net_refs[net] = ("layout", layout_instance.pins[pin][::-1][index])
@@ -453,7 +455,7 @@ def main():
                 print(f"eco_cones: {master} of {name} has no scan twin", file=sys.stderr)
                 return 1
             peers = " ".join(tcl_word(peer) for peer in clock_peers[name])
-            output = f"{args.prefix}{name}_QN"
+            output = register_outputs[name]
             handle.write(f"  {{{tcl_word(name)} {twins[master]} {ref_text(data_inputs[name])} "
                          f"{tcl_word(output)} {{{peers}}}}}\n")
         handle.write("}\n")

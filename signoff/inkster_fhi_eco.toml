@@ -73,7 +73,7 @@ says    = "BENCH FAIL codeword_wrap"
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_shared.u_cdc._0895_", "u_shared.u_cdc.done_turn*", "u_shared.u_cdc.done_valid*",
-          "u_shared.u_cdc.request_bus?55?*", "u_shared.u_cdc.request_bus?56?*",
+          "u_shared.u_cdc.request_bus*55*", "u_shared.u_cdc.request_bus*56*",
           "u_shared.u_cdc.request_port*", "u_shared.u_cdc.request_turn*", "u_shared.u_regs.port_turn*"]
 reason = "the patch adds seven registers on existing leaf nets of the clock trees, and its new request_write cone leaves one old gate without a load, which the ECO removes"
 
