@@ -206,6 +206,43 @@ build = "make --no-print-directory eco-rtl"
 patch = "tests/faults/reply_hold.patch"
 fails = "bench:run/test=reset_core"
 
+# Accesses cut by a clk_core or clk_ref reset at each stage, and accesses
+# presented with a release, section 8.1
+[[fault]]
+build = "make --no-print-directory eco-rtl"
+patch = "tests/faults/armed_kept_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+build = "make --no-print-directory eco-rtl"
+patch = "tests/faults/staging_kept_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+build = "make --no-print-directory eco-rtl"
+patch = "tests/faults/clear_lost_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+build = "make --no-print-directory eco-rtl"
+patch = "tests/faults/lane_read_at_core_release.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+build = "make --no-print-directory eco-rtl"
+patch = "tests/faults/command_held_in_ref_reset.patch"
+fails = "bench:run/test=reset_ref"
+
+[[fault]]
+build = "make --no-print-directory eco-rtl"
+patch = "tests/faults/lane_write_held_in_ref_reset.patch"
+fails = "bench:run/test=reset_ref"
+
+[[fault]]
+build = "make --no-print-directory eco-rtl"
+patch = "tests/faults/load_local_at_ref_release.patch"
+fails = "bench:run/test=reset_ref"
+
 # Counters and status at known cycles, and position counts through their wraps, sections 3.4 and 6.2
 [[fault]]
 build = "make --no-print-directory eco-rtl"
