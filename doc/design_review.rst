@@ -323,3 +323,81 @@ functional change.
        only.
      - ``mut_lane1_gate``, ``mut_lane2_gate``, ``mut_wake_count``
      - bench ``idle`` (six lanes woken by one reload)
+
+4 Functional ECO at release 1.3
+===============================
+
+Release 1.3 keeps the frozen RTL and the final layout of release 1.2, and
+adds a functional ECO for the finding of a probe that release 1.2 listed: a
+``COMMAND`` swap whose request reached clk_core before a clk_cfg reset was
+done again after the release, since the port repeated the access that the
+master still presented, so the active bank ended unchanged. The interface
+specification, sections 6.1 and 8.1, now settles what each reset does to an
+access at each stage, and the ECO adds the access turn that lets clk_core
+take such an access as a repeat. Each row of the following table gives a
+finding or a gap, the planted faults that its checks catch, and the runs
+that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 24 30
+
+   * - Row
+     - Finding or gap
+     - Planted faults
+     - Covered by
+   * - E1
+     - A swap, an arm, a commit or a clear of ``STATUS.rejected`` cut by a
+       clk_cfg reset after clk_core did it was done again (the probe's
+       finding). The frozen RTL fails the run, which stays in the bench as
+       the frozen design's listed miss; the ECO design passes it.
+     - ``eco_turn_cleared_in_cfg_reset``, ``eco_repeat_done_again``,
+       ``eco_turn_flips_on_local``, ``cut_access_before_readback``
+     - bench ``reset_cfg`` (reset after each clk_cfg edge of the access,
+       six lanes impairing from both banks)
+   * - E2
+     - Arms, commits and clears cut by a clk_core reset at each stage were
+       not run, and the outcome of a commit done again after the reset was
+       not specified.
+     - ``armed_kept_in_core_reset``, ``staging_kept_in_core_reset``,
+       ``clear_lost_in_core_reset``
+     - bench ``reset_core``
+   * - E3
+     - Accesses presented in the first clk_cfg cycle after each release
+       were not run.
+     - ``cut_access_before_readback``, ``lane_read_at_core_release``,
+       ``load_local_at_ref_release``
+     - bench ``reset_cfg``, ``reset_core`` and ``reset_ref``
+   * - E4
+     - The clk_ref reset test of release 1.2 ran with the streams stopped,
+       and the accesses that go on during a clk_ref reset were not checked.
+     - ``command_held_in_ref_reset``, ``lane_write_held_in_ref_reset``
+     - bench ``reset_ref``, all six streams running
+   * - E5
+     - No run reached the wrap of the RS-FEC codeword count, 54,067
+       clk_core cycles after lock.
+     - ``codeword_count_saturates``
+     - long bench run ``codeword_wrap`` (``make bench-long``), outside the
+       twelve runs that the sign-off command takes
+
+The following points were found while the tests were written. They are
+specified or listed, and none is changed by the ECO.
+
+* A clk_cfg reset clears ``STAGE_INDEX``, so a commit held through the reset
+  and done after it writes entry 0. Section 8.1 states it and what the
+  master does about it.
+* A write presented first after a clk_cfg reset, by a master that gave up
+  the cut access, is taken for the cut access when clk_core did that one.
+  Section 8.1 gives the master's rule (read ``STATUS`` first). No run
+  presents such a write.
+* clk_core keeps the record of the last port access at ``request_valid``,
+  so that a transfer dropped in the receiver's hold window is not taken as
+  done. No run asserts a clk_cfg reset inside that window of three
+  clk_core cycles, so a record kept at the take would pass the bench.
+* The fault for a clear of ``STATUS.rejected`` cut by a clk_core reset
+  needs two edits, since the reset clears the flag whatever the port does.
+* The swap presented with the clk_core release was never seen failing on a
+  fault aimed at it alone. The check of its time shares its code with that
+  of the lane read, which did fail.
+* The model does not track the access turn. The bench checks the outcome
+  of each access and the time of each acknowledge.

@@ -271,6 +271,15 @@ reset the clk_cfg side reads every setting back from clk_core and ``TB_LOAD``
 from clk_ref before it acknowledges anything. After a clk_ref reset the clk_cfg
 side writes ``TB_LOAD`` again.
 
+From release 1.3 each access to clk_core also carries the access turn, a
+clk_cfg bit that changes at each acknowledge of such an access and that a
+clk_cfg reset leaves as it is. clk_core keeps the turn of the last port
+access that it did, from ``request_valid``, and takes a write with that turn
+again as a read of its address. An access that a clk_cfg reset cut after
+clk_core did it is so acknowledged without being done twice. A clk_core
+reset clears both ends. The change is a functional ECO on the final layout
+of release 1.2 (section 10).
+
 3.4 Program store
 -----------------
 
@@ -759,3 +768,39 @@ reference model. Every check added since release 1.1.1 was seen to fail
 on a copy of the RTL with one deliberate fault. The faults are kept as
 patches in tests/faults, and the sign-off configuration plants each in a
 copy of the project and names the run that must fail on it.
+
+10 Functional ECO
+=================
+
+Release 1.3 changes the RTL by a patch in eco/, which make applies to a copy
+of rtl/ in build/eco/src. The copy is synthesized with the same script and
+settings as the frozen RTL. Synthesis of the changed RTL regroups logic far
+from the change: its netlist has 412 more cells, and the counts of lane
+units that the patch does not touch move by up to 690 (counts.txt of make
+targets ``synth`` and ``eco-synth``). The new netlist is therefore not laid
+out again. The ECO brings only
+the changed logic into the final database of release 1.2, in three steps.
+
+1. scripts/eco_cones.py simulates the patched netlist and the final netlist
+   of the layout on the same random values of every register, macro output
+   and input port. A register is a target when only the patched netlist has
+   it, when its data input reads such a register, or when the two netlists
+   give its data input other values. For this patch it finds seven new
+   registers and one changed one (``request_write``). Each target's fan-in
+   cone is copied cell by cell from the patched netlist back to register
+   outputs and input ports that the layout already has (96 gates).
+2. flow/eco_functional.tcl adds the cells to the final database and
+   connects the changed register's data input. Old gates left without a load
+   are removed. Each new cell starts at the mean place of the cells that it
+   connects to and is legalized with every start cell locked. Each new
+   register is a scan flop, clocked from the leaf net of the nearest
+   register on the same clock and put in front of it in its scan chain. The
+   nets whose pins changed are routed again incrementally.
+3. The finish stage fills the database and writes the final views.
+
+The sign-off equivalence check proves the final netlist equal to the
+synthesized patched RTL, and the ``[frozen]`` check keeps ports, pins,
+outline, clock tree and placement of the start database, with the added
+registers and the removed gate listed. The figures of the ECO are given in
+the run record of release 1.3.
+
