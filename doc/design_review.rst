@@ -401,3 +401,7 @@ specified or listed, and none is changed by the ECO.
   of the lane read, which did fail.
 * The model does not track the access turn. The bench checks the outcome
   of each access and the time of each acknowledge.
+* A run stops at its first error, so the frozen RTL and the faults of the
+  access turn show only the first failing case of the clk_cfg sweep, a
+  swap. The checks of the arms, commits and clears in that sweep were not
+  seen failing on their own.

@@ -38,6 +38,9 @@ M5 straps across macros     finish, ECO  +44.7     0         +11.6     0        
 1.1.1 release, so11         finish       +25.3     0         +6.8      0         0      19,049 um2, 58%
 1.2 record, so12            finish       +25.3     0         +6.8      0         0      19,049 um2, 58%
 1.2 release, so14           finish       +25.3     0         +6.8      0         0      19,049 um2, 58%
+1.3 ECO layout, eco_so2     ECO, finish  +25.4     0         +6.8      0         0      19,059 um2, 58%
+1.3 record, so15            ECO, finish  +25.4     0         +6.8      0         0      19,059 um2, 58%
+1.3 release, so16           ECO, finish  +25.4     0         +6.8      0         0      19,059 um2, 58%
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
 The records beside this table give the cause and fix of each change. The
@@ -50,4 +53,6 @@ layout, since repair then sized 933 more flops up to SDFHx2, so it was not
 adopted. The release run so11 of 1.1.1 built a layout identical to that
 of so9; its record is "Release 1.1.1". The runs so12 and so14 of release
 1.2 built it again unchanged; their record is "Release 1.2: bench gaps
-closed".
+closed". The row headed 1.3 is the functional ECO on that layout, whose
+figures the record run so15 and the release run so16 repeat; its record is
+"Release 1.3: functional ECO of the access turn".
