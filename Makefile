@@ -89,7 +89,7 @@ $(FLOW_DIR)/place.png: $(PLACE_ODB) flow/image.tcl
 # ---------------------------------------------------------------------------
 # Clock tree, routing and final database
 # ---------------------------------------------------------------------------
-.PHONY: cts route lead finish gds views eco signoff eco-checks base-layout
+.PHONY: cts route lead finish gds views eco signoff
 
 CTS_TREE_ODB := $(FLOW_DIR)/3_1_cts_tree.odb
 CTS_ODB      := $(FLOW_DIR)/3_cts.odb
@@ -177,85 +177,6 @@ eco: $(FINAL_ODB)
 	if [ $$status -ne 1 ]; then echo "eco: timing still misses after $(ECO_ROUNDS) rounds"; exit 1; fi
 
 # ---------------------------------------------------------------------------
-# Functional ECO of release 1.3
-# ---------------------------------------------------------------------------
-# The patches in eco/ are applied to a copy of rtl/ in build/eco/src, which
-# the same synthesis script and settings then take to a netlist of their own.
-# The layout ECO starts from the final database of the frozen RTL.
-ECO_DIR       := build/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST   := $(ECO_SYNTH_DIR)/inkster_fhi.v
-
-.PHONY: eco-rtl eco-synth
-
-$(ECO_DIR)/rtl.md5: $(RTL) $(ECO_PATCHES) FORCE
-	$(stamp)
-
-eco-rtl: $(ECO_SRC)/rtl.done
-
-$(ECO_SRC)/rtl.done: $(ECO_DIR)/rtl.md5
-	rm -rf $(ECO_SRC)/rtl $@
-	mkdir -p $(ECO_SRC)
-	cp -r rtl $(ECO_SRC)/rtl
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
-
-$(ECO_SYNTH_DIR)/inputs.md5: $(ECO_DIR)/rtl.md5 tools/synth.tcl constraints/func.sdc FORCE
-	$(stamp)
-
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5 $(ECO_SRC)/rtl.done
-	rm -rf $(ECO_SRC)/constraints
-	cp -r constraints $(ECO_SRC)/constraints
-	($(call SYNTHESIZE_IN,$(ECO_SRC),$(ECO_SYNTH_DIR)) $(NUM_LANES)) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
-	@cat $(ECO_SYNTH_DIR)/counts.txt
-
-# The ECO layout: the edits that the patched netlist asks of the final
-# database, made and routed by the layout ECO stage, then filled and written
-# by the finish stage into build/eco/flow
-ECO_FLOW_DIR  := $(ECO_DIR)/flow
-ECO_EDITS     := $(ECO_FLOW_DIR)/eco_edits.tcl
-ECO_ODB       := $(ECO_FLOW_DIR)/5_eco.odb
-ECO_FINAL_ODB := $(ECO_FLOW_DIR)/6_final.odb
-ECO_CONE_LIBS  = $(CELL_LIBS) $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_256x34.lib fakeram7_64x256.lib)
-
-.PHONY: eco-edits eco-layout eco-finish
-
-$(ECO_FLOW_DIR)/edits.md5: $(ECO_NETLIST) $(FINAL_ODB) scripts/eco_cones.py FORCE
-	$(stamp)
-
-eco-edits: $(ECO_EDITS)
-
-$(ECO_EDITS): $(ECO_FLOW_DIR)/edits.md5
-	python3 scripts/eco_cones.py --patched $(ECO_NETLIST) --layout $(FLOW_DIR)/6_final.v \
-	  $(addprefix --lib ,$(ECO_CONE_LIBS)) --scan-twin DFFHQNx1_ASAP7_75t_R=SDFHx1_ASAP7_75t_R \
-	  --out $@ 2>&1 | tee $(ECO_FLOW_DIR)/eco_edits.log
-
-$(ECO_FLOW_DIR)/eco.md5: $(ECO_EDITS) $(FINAL_ODB) flow/settings.tcl flow/cts_settings.tcl flow/regions.tcl \
-    flow/eco_functional.tcl FORCE
-	$(stamp)
-
-eco-layout: $(ECO_ODB)
-
-$(ECO_ODB): $(ECO_FLOW_DIR)/eco.md5
-	ECO_START=$(FINAL_ODB) ECO_EDITS=$(ECO_EDITS) FLOW_DIR=$(ECO_FLOW_DIR) \
-	  $(RUN_ROUTE) flow/eco_functional.tcl 2>&1 | tee $(ECO_FLOW_DIR)/5_eco.log
-
-$(ECO_FLOW_DIR)/finish.md5: $(ECO_ODB) constraints/func.sdc flow/settings.tcl flow/cts_settings.tcl \
-    flow/scan_enable.tcl flow/finish.tcl FORCE
-	$(stamp)
-
-eco-finish: $(ECO_FINAL_ODB)
-
-$(ECO_FINAL_ODB): $(ECO_FLOW_DIR)/finish.md5
-	FINISH_INPUT=$(ECO_ODB) FLOW_DIR=$(ECO_FLOW_DIR) $(RUN_STAGE) flow/finish.tcl 2>&1 | tee $(ECO_FLOW_DIR)/6_final.log
-
-# ---------------------------------------------------------------------------
 # GDS and hand-off views
 # ---------------------------------------------------------------------------
 PYTHON   ?= $(or $(PYTHON_EXE),python3)
@@ -284,17 +205,6 @@ GDS_MERGE = $(PYTHON) scripts/gds_merge.py --def $(1)/6_final.def --top inkster_
 
 $(FINAL_GDS): $(FLOW_DIR)/gds.md5
 	$(call GDS_MERGE,$(FLOW_DIR))
-
-ECO_GDS := $(ECO_FLOW_DIR)/6_final.gds
-
-$(ECO_FLOW_DIR)/gds.md5: $(ECO_FINAL_ODB) scripts/gds_merge.py FORCE
-	$(stamp)
-
-.PHONY: eco-gds
-eco-gds: $(ECO_GDS)
-
-$(ECO_GDS): $(ECO_FLOW_DIR)/gds.md5
-	$(call GDS_MERGE,$(ECO_FLOW_DIR))
 
 $(VIEWS_DIR)/views.md5: $(FINAL_ODB) $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc \
     flow/settings.tcl flow/views.tcl flow/views_block.tcl FORCE
@@ -328,60 +238,29 @@ endef
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.md5
 	$(call write_views,$(FLOW_DIR),$(VIEWS_DIR))
 
-ECO_VIEWS_DIR := $(ECO_DIR)/views
-
-$(ECO_VIEWS_DIR)/views.md5: $(ECO_FINAL_ODB) $(ECO_GDS) constraints/func.sdc constraints/shift.sdc \
-    flow/settings.tcl flow/views.tcl flow/views_block.tcl FORCE
-	$(stamp)
-
-.PHONY: eco-views
-eco-views: $(ECO_VIEWS_DIR)/views.done
-
-$(ECO_VIEWS_DIR)/views.done: $(ECO_VIEWS_DIR)/views.md5
-	$(call write_views,$(ECO_FLOW_DIR),$(ECO_VIEWS_DIR))
-
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Every stage from the RTL to the GDS of both designs, the timing ECO of the
-# frozen design while timing or a limit misses, the sign-off command in full
-# on each design and then the project's own checks on each layout, the clock
-# report on the final extracted wires. The frozen design keeps its listed
-# miss open, so it is judged without the release bars, and the ECO design's
-# verdict is the release verdict. An ECO that leaves a violation, the
-# verdicts and the checks all count, and each of them runs whatever the
-# others gave. The sign-off command stands on a line of its own, without
-# $(MAKE), so that make -n only prints it. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv.
-SIGNOFF_CHECKS     := check-floorplan base-layout clock-report gated-share slvt-share scan-sim idle-power xprop \
-                      check-views bench-long
-ECO_SIGNOFF_CHECKS := clock-report gated-share slvt-share scan-sim idle-power xprop check-views bench-long
-SIGNOFF_FAILED     := build/signoff.failed
-SIGNOFF_FLAGS      ?=
-BASE_SIGNOFF_FLAGS  = $(filter-out --release,$(SIGNOFF_FLAGS))
-ECO_RTL             = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+# Every stage from the RTL to the GDS, the timing ECO while timing or a
+# limit misses, the sign-off command in full and then the project's own
+# checks, the clock report on the final extracted wires. An ECO that leaves
+# a violation, the verdict and the checks all count, and each of them runs
+# whatever the others gave. The sign-off command stands on a line of its
+# own, without $(MAKE), so that make -n only prints it.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_CHECKS := check-floorplan clock-report gated-share slvt-share scan-sim idle-power xprop \
+                  check-views bench-long
+SIGNOFF_FAILED := build/signoff.failed
+SIGNOFF_FLAGS  ?=
 
 signoff:
 	$(MAKE) --no-print-directory finish
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory gds views eco-views
-	signoff run signoff/inkster_fhi.toml $(BASE_SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory gds views
+	signoff run signoff/inkster_fhi.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) CLOCK_SPEF=$(FLOW_DIR)/6_final.spef || touch $(SIGNOFF_FAILED)
-	signoff run signoff/inkster_fhi_eco.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-checks || touch $(SIGNOFF_FAILED)
-	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the ECO, a sign-off verdict or a check failed"; exit 1; fi
-
-# The project's own checks on the ECO layout, each in a folder of its own
-eco-checks:
-	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF_CHECKS) FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
-	  VIEWS_CHECK_DIR=$(ECO_DIR)/check_views SCAN_DIR=$(ECO_DIR)/scan POWER_DIR=$(ECO_DIR)/power \
-	  XPROP_DIR=$(ECO_DIR)/xprop BENCH_LONG_DIR=$(ECO_DIR)/bench_long RTL='$(ECO_RTL)' \
-	  CLOCK_SPEF=$(ECO_FLOW_DIR)/6_final.spef
-
-# The frozen design's final DEF and database are those of release 1.2
-base-layout:
-	md5sum -c runs/base_layout.md5
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the ECO, the sign-off verdict or a check failed"; exit 1; fi
 
 # Through global placement, which ends with the constraint, macro and
 # supply checks
@@ -424,12 +303,9 @@ ci-flow-bad: $(GPL_ODB)
 early: $(GPL_ODB)
 	signoff run signoff/inkster_fhi.toml --early $(FLOW_DIR)/2_1_global_place.def
 
-# The frozen design's bench with its listed miss, then the ECO design's bench,
-# coverage and mutants. The frozen design's mutants need every run to pass,
-# which its listed miss rules out, so they are left to the ECO design.
-signoff-ci: eco-rtl
-	signoff run signoff/inkster_fhi.toml --only lock,design,bench --out build/signoff/ci
-	signoff run signoff/inkster_fhi_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
+# Bench, coverage and mutants of the RTL
+signoff-ci:
+	signoff run signoff/inkster_fhi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Four-state run of the RTL: no control output is unknown after reset
 XPROP_DIR   ?= build/xprop
@@ -455,8 +331,8 @@ xprop-bad:
 # The sign-off command takes at most twelve runs of the bench, and all twelve
 # are listed. The codeword_wrap run, which takes RS-FEC lanes through the
 # wrap of their codeword count 54,067 clk_core cycles after lock, therefore
-# runs here in the simulator. BENCH_LONG_RTL names the design's RTL.
-.PHONY: bench-long bench-long-eco bench-long-bad
+# runs here in the simulator.
+.PHONY: bench-long bench-long-bad
 
 BENCH_LONG_RTL ?= $(RTL)
 BENCH_LONG_DIR ?= build/bench_long
@@ -473,10 +349,6 @@ bench-long:
 	echo "bench-long: codeword_wrap ran $$((tenths / 10)).$$((tenths % 10)) s"; \
 	if [ $$status -ne 0 ]; then echo "bench-long: codeword_wrap ended with status $$status"; exit 1; fi; \
 	if ! grep -q '^BENCH PASS$$' $(BENCH_LONG_LOG); then echo "bench-long: no BENCH PASS in $(BENCH_LONG_LOG)"; exit 1; fi
-
-bench-long-eco: eco-rtl
-	$(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(addprefix $(ECO_SRC)/,$(RTL))" \
-	  BENCH_LONG_DIR=$(ECO_DIR)/bench_long
 
 # A codeword count that stops at 255 must fail the run
 BENCH_LONG_BAD := build/bench_long/bad
@@ -576,7 +448,7 @@ idle-power-bad: power-models
 
 # Every CI step runs, and the summary line counts them
 CI_STEPS := signoff-ci ci-flow ci-flow-bad equivalence early check-floorplan check-floorplan-bad xprop xprop-bad \
-            bench-long bench-long-eco bench-long-bad
+            bench-long bench-long-bad
 
 ci:
 	@scripts/ci_steps.sh $(CI_STEPS)

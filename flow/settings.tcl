@@ -37,7 +37,11 @@ set dont_use_cells {
   ICGx1_* ICGx2* ICGx3_* ICGx4DC_* ICGx5* ICGx6* ICGx8*
 }
 
+# Results repeat exactly only at one thread count
 set thread_count 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
 
 # ---------------------------------------------------------------------------
 # Ports and scan enable

@@ -1,7 +1,7 @@
 # ===========================================================================
-# inkster_fhi.toml: sign-off configuration of the frozen design
+# inkster_fhi.toml: sign-off configuration of the block
 # ===========================================================================
-include = ["signoff/inkster_fhi.limits.toml", "signoff/inkster_fhi_common.toml"]
+include = ["signoff/inkster_fhi.limits.toml"]
 design  = "design.json"
 
 # A finished layout can be judged from a copy with -D synth=... -D layout=...
@@ -14,26 +14,274 @@ synth = "$synth/inkster_fhi.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
-# Register access, with the fields that the frozen RTL carries
+# Macro models with overwrite semantics and held read data
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Port drivers and loads, and budgets the specification leaves to the project
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_shared.u_cdc.request_toggle", "u_shared.u_cdc.reply_toggle",
+          "u_shared.u_cdc.load_toggle", "u_shared.u_cdc.load_reply_toggle",
+          "u_shared.u_cdc.strobe_toggle",
+          "u_shared.u_cdc.cfg_core_flag", "u_shared.u_cdc.cfg_core_echo",
+          "u_shared.u_cdc.core_cfg_flag", "u_shared.u_cdc.core_cfg_echo",
+          "u_shared.u_cdc.cfg_ref_flag", "u_shared.u_cdc.cfg_ref_echo",
+          "u_shared.u_cdc.ref_cfg_flag", "u_shared.u_cdc.ref_cfg_echo",
+          "u_shared.u_cdc.ref_core_flag", "u_shared.u_cdc.ref_core_echo"]
+reason = "request, reply, load and strobe toggles, and each domain's reset flag and its echo, through two-stage synchronizers"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_shared.u_cdc.request_bus"]
-to     = ["u_shared.u_cdc.request_address", "u_shared.u_cdc.request_data", "u_shared.u_cdc.request_index", "u_shared.u_cdc.request_write"]
-reason = "register access held by clk_cfg until acknowledged, taken in clk_core once the synchronized request toggle changes"
+to     = ["u_shared.u_cdc.request_address", "u_shared.u_cdc.request_data", "u_shared.u_cdc.request_index",
+          "u_shared.u_cdc.request_write", "u_shared.u_cdc.request_port", "u_shared.u_cdc.request_turn"]
+reason = "register access and its access turn, held by clk_cfg until acknowledged, taken in clk_core once the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_shared.u_settings.reply_data"]
+to     = ["u_shared.u_cdc.core_reply_data"]
+reason = "read data held by clk_core until the next request, taken in clk_cfg once the synchronized reply toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_shared.u_cdc.load_bus"]
+to     = ["u_shared.u_cdc.load_capture_write", "u_shared.u_cdc.load_data"]
+reason = "timebase load value held by clk_cfg until acknowledged, taken in clk_ref once the synchronized load toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_shared.u_timebase.load_value"]
+to     = ["u_shared.u_cdc.ref_reply_data"]
+reason = "clk_ref copy of the load value, held while the load reply toggle crosses, taken in clk_cfg once it changes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_shared.u_cdc.u_reset_core.stage1", "u_shared.u_cdc.u_reset_core.stage2"]
+reason = "asynchronous assert, release through two stages in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ref_n"]
+to     = ["u_shared.u_cdc.u_reset_ref.stage1", "u_shared.u_cdc.u_reset_ref.stage2"]
+reason = "asynchronous assert, release through two stages in clk_ref"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+to     = ["u_shared.u_cdc.u_reset_cfg.stage1", "u_shared.u_cdc.u_reset_cfg.stage2"]
+reason = "asynchronous assert, release through two stages in clk_cfg"
 
 # ---------------------------------------------------------------------------
-# Goals
+# Faults planted in a copy of the RTL, each caught by the run named
 # ---------------------------------------------------------------------------
-# The outline of the release 1.1 netlist (die 259.200 x 129.624 um, at most
-# 33,600 um2) is a limit of the specification since release 1.1.1 and has
-# no goal of its own here. The cell count of the specification is an
-# estimate, not a target; the planned size is given in the implementation
-# plan, section 1, and has no goal either.
+# Delay steps and the landing, interface specification section 3.6
+[[fault]]
+patch = "tests/faults/delay_landing_fill.patch"
+fails = "bench:run/test=steps"
 
+[[fault]]
+patch = "tests/faults/step_after_boundary.patch"
+fails = "bench:run/test=rsfec"
 
-# The frozen design fails the reset_cfg run on an access that a clk_cfg reset
-# cuts (tb/pending), so the two faults that that run catches are planted in
-# the ECO design alone.
+[[fault]]
+patch = "tests/faults/step_at_wake.patch"
+fails = "bench:run/test=steps"
+
+[[fault]]
+patch = "tests/faults/step_bits_only.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/step_phase_only.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/step_replaced.patch"
+fails = "bench:run/test=rsfec"
+
+# Descrambler history left from before a wake, sections 3.3 and 4
+[[fault]]
+patch = "tests/faults/stale_history.patch"
+fails = "bench:run/test=steps"
+
+# Lanes woken by one reload wake in the same cycle, section 4
+[[fault]]
+patch = "tests/faults/mut_lane1_gate.patch"
+fails = "bench:run/test=idle"
+
+[[fault]]
+patch = "tests/faults/mut_lane2_gate.patch"
+fails = "bench:run/test=idle"
+
+[[fault]]
+patch = "tests/faults/mut_wake_count.patch"
+fails = "bench:run/test=idle"
+
+# Replacing write within the divider's time, section 3.6
+[[fault]]
+patch = "tests/faults/step_ready_replaced.patch"
+fails = "bench:run/test=rsfec"
+
+# Accesses against each reset, sections 6.1 and 8
+[[fault]]
+patch = "tests/faults/load_local_in_ref_reset.patch"
+fails = "bench:run/test=reset_ref"
+
+[[fault]]
+patch = "tests/faults/load_reply_hold.patch"
+fails = "bench:run/test=reset_ref"
+
+[[fault]]
+patch = "tests/faults/ref_reload_skipped.patch"
+fails = "bench:run/test=reset_ref"
+
+[[fault]]
+patch = "tests/faults/command_local_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/staging_local_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/status_local_in_core_reset.patch"
+fails = "bench:run/test=idle"
+
+[[fault]]
+patch = "tests/faults/lane_read_in_reload.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/cut_access_acked.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/reply_hold.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/cfg_ack_in_reset.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/cfg_readback_skipped.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/cut_access_before_readback.patch"
+fails = "bench:run/test=reset_cfg"
+
+# The access turn, sections 6.1 and 8.1
+[[fault]]
+patch = "tests/faults/turn_cleared_in_cfg_reset.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/repeat_done_again.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/turn_flips_on_local.patch"
+fails = "bench:run/test=reset_cfg"
+
+# Accesses cut by a clk_core or clk_ref reset at each stage, and accesses
+# presented with a release, section 8.1
+[[fault]]
+patch = "tests/faults/armed_kept_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/staging_kept_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/clear_lost_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/lane_read_at_core_release.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/command_held_in_ref_reset.patch"
+fails = "bench:run/test=reset_ref"
+
+[[fault]]
+patch = "tests/faults/lane_write_held_in_ref_reset.patch"
+fails = "bench:run/test=reset_ref"
+
+[[fault]]
+patch = "tests/faults/load_local_at_ref_release.patch"
+fails = "bench:run/test=reset_ref"
+
+# Counters and status at known cycles, and position counts through their wraps, sections 3.4 and 6.2
+[[fault]]
+patch = "tests/faults/lockloss_at_relock.patch"
+fails = "bench:run/test=lock"
+
+[[fault]]
+patch = "tests/faults/status_locked_stuck.patch"
+fails = "bench:run/test=lock"
+
+[[fault]]
+patch = "tests/faults/codeword_count_bit5.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/frame_count_saturates.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/x_wrap_keeps_z.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/z_start_saturates.patch"
+fails = "bench:run/test=rsfec"
 
 # The codeword count wrap, reached only by the long bench run
 [[fault]]
@@ -41,3 +289,11 @@ name    = "codeword_count_saturates"
 patch   = "tests/faults/codeword_count_saturates.patch"
 command = "make --no-print-directory bench-long"
 says    = "BENCH FAIL codeword_wrap"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+# The outline (die 259.200 x 129.624 um, at most 33,600 um2) is a limit of
+# the specification and has no goal of its own here. The cell count of the
+# specification is an estimate, not a target; the planned size is given in
+# the implementation plan, section 1, and has no goal either.
