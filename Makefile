@@ -326,46 +326,67 @@ xprop-bad:
 	@echo "the four-state check failed the run without reset as expected"
 
 # ---------------------------------------------------------------------------
-# Long bench run
+# Long bench runs
 # ---------------------------------------------------------------------------
 # The sign-off command takes at most twelve runs of the bench, and all twelve
-# are listed. The codeword_wrap run, which takes RS-FEC lanes through the
-# wrap of their codeword count 54,067 clk_core cycles after lock, therefore
-# runs here in the simulator.
+# are listed. Two longer runs therefore run here in the simulator. The
+# codeword_wrap run takes RS-FEC lanes through the wrap of their codeword
+# count 54,067 clk_core cycles after lock, and frame_count_wrap takes
+# FRAME_COUNT through its wrap at 65,536 frame strobes, about 1.07 ms of
+# clk_ref. Every run goes ahead whatever the others gave, with a log and a
+# time line of its own.
 .PHONY: bench-long bench-long-bad
 
-BENCH_LONG_RTL ?= $(RTL)
-BENCH_LONG_DIR ?= build/bench_long
-BENCH_LONG_LOG  = $(BENCH_LONG_DIR)/codeword_wrap.log
-BENCH_FILES    := sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv sim/ICGx4_ASAP7_75t_R.sv \
-                  model/fhi_model.sv tb/fhi_stimulus.sv tb/inkster_fhi_tb.sv
+BENCH_LONG_RTL  ?= $(RTL)
+BENCH_LONG_DIR  ?= build/bench_long
+BENCH_LONG_RUNS := codeword_wrap frame_count_wrap
+BENCH_FILES     := sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv sim/ICGx4_ASAP7_75t_R.sv \
+                   model/fhi_model.sv tb/fhi_stimulus.sv tb/inkster_fhi_tb.sv
 
 bench-long:
 	@mkdir -p $(BENCH_LONG_DIR)
-	@start=$$(date +%s%N); status=0; \
-	$(SIMULATE) $(BENCH_LONG_RTL) $(BENCH_FILES) --top inkster_fhi_tb +test=codeword_wrap 2>&1 \
-	  | tee $(BENCH_LONG_LOG) || status=$$?; \
-	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
-	echo "bench-long: codeword_wrap ran $$((tenths / 10)).$$((tenths % 10)) s"; \
-	if [ $$status -ne 0 ]; then echo "bench-long: codeword_wrap ended with status $$status"; exit 1; fi; \
-	if ! grep -q '^BENCH PASS$$' $(BENCH_LONG_LOG); then echo "bench-long: no BENCH PASS in $(BENCH_LONG_LOG)"; exit 1; fi
+	@failed=0; \
+	for run in $(BENCH_LONG_RUNS); do \
+	  log=$(BENCH_LONG_DIR)/$$run.log; rm -f $$log; \
+	  start=$$(date +%s%N); status=0; \
+	  $(SIMULATE) $(BENCH_LONG_RTL) $(BENCH_FILES) --top inkster_fhi_tb +test=$$run 2>&1 \
+	    | tee $$log || status=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  echo "bench-long: $$run ran $$((tenths / 10)).$$((tenths % 10)) s"; \
+	  if [ $$status -ne 0 ]; then echo "bench-long: $$run ended with status $$status"; failed=1; \
+	  elif ! grep -q '^BENCH PASS$$' $$log; then echo "bench-long: no BENCH PASS in $$log"; failed=1; fi; \
+	done; \
+	exit $$failed
 
-# A codeword count that stops at 255 must fail the run
+# A codeword count that stops at 255 must fail codeword_wrap, and a
+# FRAME_COUNT that stops at 0xFFFF must fail frame_count_wrap, each while
+# the other run passes
 BENCH_LONG_BAD := build/bench_long/bad
 
-bench-long-bad:
-	rm -rf $(BENCH_LONG_BAD)
-	mkdir -p $(BENCH_LONG_BAD)
-	cp -r rtl $(BENCH_LONG_BAD)/rtl
-	patch -d $(BENCH_LONG_BAD) -p1 --no-backup-if-mismatch < tests/faults/codeword_count_saturates.patch
-	@if $(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(addprefix $(BENCH_LONG_BAD)/,$(RTL))" \
-	    BENCH_LONG_DIR=$(BENCH_LONG_BAD) > $(BENCH_LONG_BAD)/make.log 2>&1; then \
-	  echo "bench-long passed a codeword count that saturates"; exit 1; \
+# Fault $(1) planted in a copy of the RTL in folder $(2), with bench-long's output in $(2)/make.log
+define bench_long_fault
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r rtl $(2)/rtl
+	patch -d $(2) -p1 --no-backup-if-mismatch < tests/faults/$(1).patch
+	@if $(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(addprefix $(2)/,$(RTL))" \
+	    BENCH_LONG_DIR=$(2) > $(2)/make.log 2>&1; then \
+	  echo "bench-long passed the fault $(1)"; exit 1; \
 	fi
-	@grep "BENCH FAIL\|bench-long:" $(BENCH_LONG_BAD)/make.log
-	@grep -q "^BENCH FAIL: lane 0 word .* position 000000, shift 0 hit" $(BENCH_LONG_BAD)/make.log
-	@grep -q "^BENCH FAIL codeword_wrap" $(BENCH_LONG_BAD)/make.log
-	@echo "bench-long failed the saturating codeword count as expected"
+	@grep "BENCH FAIL\|bench-long:" $(2)/make.log
+endef
+
+bench-long-bad:
+	$(call bench_long_fault,codeword_count_saturates,$(BENCH_LONG_BAD)/codeword)
+	@grep -q "^BENCH FAIL: lane 0 word .* position 000000, shift 0 hit" $(BENCH_LONG_BAD)/codeword/make.log
+	@grep -q "^BENCH FAIL codeword_wrap" $(BENCH_LONG_BAD)/codeword/make.log
+	@grep -q '^BENCH PASS$$' $(BENCH_LONG_BAD)/codeword/frame_count_wrap.log
+	$(call bench_long_fault,frame_strobe_count_saturates,$(BENCH_LONG_BAD)/frame)
+	@grep -q "^BENCH FAIL: register 0004 (FRAME_COUNT after the wrap) reads 0000ffff, expected 00000000" \
+	  $(BENCH_LONG_BAD)/frame/make.log
+	@grep -q "^BENCH FAIL frame_count_wrap" $(BENCH_LONG_BAD)/frame/make.log
+	@grep -q '^BENCH PASS$$' $(BENCH_LONG_BAD)/frame/codeword_wrap.log
+	@echo "bench-long failed the saturating codeword count and FRAME_COUNT as expected"
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation

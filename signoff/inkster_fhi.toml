@@ -283,12 +283,18 @@ fails = "bench:run/test=rsfec"
 patch = "tests/faults/z_start_saturates.patch"
 fails = "bench:run/test=rsfec"
 
-# The codeword count wrap, reached only by the long bench run
+# The codeword count wrap and the FRAME_COUNT wrap, reached only by the long bench runs
 [[fault]]
 name    = "codeword_count_saturates"
 patch   = "tests/faults/codeword_count_saturates.patch"
 command = "make --no-print-directory bench-long"
 says    = "BENCH FAIL codeword_wrap"
+
+[[fault]]
+name    = "frame_strobe_count_saturates"
+patch   = "tests/faults/frame_strobe_count_saturates.patch"
+command = "make --no-print-directory bench-long"
+says    = "BENCH FAIL frame_count_wrap"
 
 # ---------------------------------------------------------------------------
 # Goals
