@@ -76,8 +76,9 @@ reason = "request, reply, load and strobe toggles, and each domain's reset flag 
 scheme = "qualified"
 from   = ["u_shared.u_cdc.request_bus"]
 to     = ["u_shared.u_cdc.request_address", "u_shared.u_cdc.request_data", "u_shared.u_cdc.request_index",
-          "u_shared.u_cdc.request_write", "u_shared.u_cdc.request_port", "u_shared.u_cdc.request_turn"]
-reason = "register access and its access turn, held by clk_cfg until acknowledged, taken in clk_core once the synchronized request toggle changes"
+          "u_shared.u_cdc.request_write", "u_shared.u_cdc.request_port", "u_shared.u_cdc.request_turn",
+          "u_shared.u_cdc.request_after_cut"]
+reason = "register access with its access turn and the mark of an access after a cut one, held by clk_cfg until acknowledged, taken in clk_core once the synchronized request toggle changes"
 
 [[crossing]]
 scheme = "qualified"
