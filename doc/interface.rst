@@ -413,9 +413,13 @@ read of a clk_core register returns the value at one cycle between the request
 and the acknowledge. An unmapped address reads 0 and ignores writes, and is
 acknowledged. Reserved bits read 0.
 
-Each access is done once and acknowledged once, also when a reset meets it.
-Section 8.1 gives what each reset does to an access whose request is high when
-the reset asserts, and what the master sees and must do.
+Each access is done once and acknowledged once, also when a reset meets it,
+provided the master holds the request until its acknowledge. The exception
+is an access that a ``clk_cfg`` reset cut after clk_core did it, when a frame
+strobe takes an armed swap before the access is presented again. A master
+that gives an access up at a ``clk_cfg`` reset may start with any access
+after the release. Section 8.1 gives the outcome of each reset for an access
+at each stage.
 
 6.2 Register map
 ----------------
@@ -428,7 +432,7 @@ Address     Name             Type  Reset        Fields
 ==========  ===============  ====  ===========  ==================================================
 0x0000      ``ID``           RO    0x494B_0N00  [31:16] 0x494B, [15:8] NUM_LANES, [7:0] 0
 0x0001      ``STATUS``       RO    see fields   [0] active bank (0 is A), [1] swap armed,
-                                                [2] staging write rejected (sticky),
+                                                [2] staging or commit write rejected (sticky),
                                                 [3] core ready, [4] timebase ready,
                                                 [5] shared clock stopped
 0x0002      ``COMMAND``      WO    −            write 1 to: [0] swap now, [1] arm swap at the next
@@ -476,6 +480,14 @@ that caused it.
 Two banks of 64 rules hold the impairment program. The lanes read the active
 bank. The register port writes and reads back only the inactive bank, so a
 register access and a lane fetch never meet on one macro.
+
+A rule is staged by writes of ``STAGE_DATA0`` to ``STAGE_DATA6``, and any such
+write marks the rule as staged. A write of ``STAGE_DATA7`` commits the staged
+words with its own word 7 to entry ``STAGE_INDEX`` of the inactive bank. The
+staged words and the mark stay after a commit, so one staged rule can be
+committed to several entries. A clk_core reset clears the staged words and the
+mark. A commit while no rule is marked as staged writes nothing, sets
+``STATUS.rejected`` and is acknowledged.
 
 A swap makes the inactive bank active. ``COMMAND.swap now`` swaps at once, and
 ``COMMAND.arm`` swaps at the next frame strobe. A swap is acknowledged (for
@@ -531,17 +543,19 @@ Reset            Outcome
 ===============  ==============================================================================
 ``rst_core_n``   Every lane parks at once (``tx_valid`` low within 4 cycles of the reset's
                  assertion, received words ignored), and all clk_core state returns to reset:
-                 locks, delay lines, counters, rule chains, the staged rule, the active bank (A),
-                 the armed swap and ``STATUS.rejected``. The program banks keep their contents. After the release
-                 the clk_core copy of every lane setting is loaded again from clk_cfg, and the
-                 register port acknowledges no access to a clk_core register, nor a command or
-                 staging write, until that is done. An access that was in progress when the
-                 port saw the reset is completed after the reload. Lanes with ``run`` = 1 then
-                 wake.
+                 locks, delay lines, counters, rule chains, the staged rule and its mark, the
+                 active bank (A), the armed swap and ``STATUS.rejected``. The program banks keep
+                 their contents. The register port clears ``STAGE_INDEX`` in the cycle in which
+                 it sees the reset. After the release the clk_core copy of every lane setting
+                 is loaded again from clk_cfg, and the register port acknowledges no access to
+                 a clk_core register, nor a command, staging or ``STAGE_INDEX`` write, until
+                 that is done. An access that was in progress when the port saw the reset is
+                 completed after the reload. Lanes with ``run`` = 1 then wake.
 ``rst_cfg_n``    The register port acknowledges nothing during the reset. The clk_cfg copies of
                  the lane settings and of ``TB_LOAD`` are then loaded again from clk_core and
-                 clk_ref, and no access is acknowledged until that is done. ``FRAME_COUNT`` and
-                 ``STAGE_INDEX`` are cleared. Lanes, program and timebase run on unchanged.
+                 clk_ref, and no access is acknowledged until that is done. ``FRAME_COUNT`` is
+                 cleared and ``STAGE_INDEX`` keeps its value. Lanes, program and timebase run on
+                 unchanged.
 ``rst_ref_n``    The timebase stops at 0 and makes no strobe. After the release the clk_ref copy
                  of ``TB_LOAD`` is loaded again from clk_cfg, counting starts from 0, and a
                  ``TB_LOAD`` write is not acknowledged until the reload is done. The reset makes
@@ -565,7 +579,8 @@ A reset never invents or replays a transfer between domains: after any reset,
 however short, the domains resume with every earlier transfer taken exactly
 once. A transfer that a clk_core or clk_ref reset cut is sent again from the
 clk_cfg side after the reload, and one that a clk_cfg reset cut after
-clk_core took it is recognized there as a repeat (section 8.1).
+clk_core did it is recognized there as a repeat when the master presents it
+again (section 8.1).
 
 8.1 Accesses that a reset meets
 -------------------------------
@@ -576,36 +591,41 @@ and its acknowledge not yet given) and *acknowledged*. The following table
 gives the outcome of each reset alone for an access whose request is high
 when the reset asserts. In every case the access is done once and
 acknowledged once, provided the master holds the request until its
-acknowledge, as section 6.1 asks.
+acknowledge, except after a frame strobe as given below the table.
 
 ===============  ============  =================================================================
 Reset            Stage         Outcome
 ===============  ============  =================================================================
 ``rst_cfg_n``    waiting       Nothing is acknowledged during the reset. After the release and
-                               the read-back, the access is done and acknowledged.
-``rst_cfg_n``    sent          If clk_core did not take the access before the reset reached it,
-                               it is done after the release and the read-back. If clk_core did
-                               it, it is not done again: the access that the master presents
-                               after the release carries the same *access turn* (below), and
-                               clk_core takes a write so marked as a read of its address, which
-                               changes nothing, and acknowledges it. A ``TB_LOAD`` write is
+                               the read-back, the access is done and acknowledged, or
+                               acknowledged as a repeat when it is one (below).
+``rst_cfg_n``    sent          If clk_core had not done the access when the reset reached it,
+                               the access is done after the release and the read-back. If
+                               clk_core did it, the access presented again is a repeat (below)
+                               and is acknowledged without being done again, unless a frame
+                               strobe took an armed swap in between. A ``TB_LOAD`` write is
                                written again, which leaves the clk_ref copy as it was.
-``rst_cfg_n``    acknowledged  Done before the reset. The master has moved on. An acknowledge
-                               that rose at the last clk_cfg edge before the reset took effect
-                               is still high in the reset's first cycle and counts as given
-                               before the reset.
-``rst_core_n``   waiting       Held until the reload is done, then done on the state that the
-                               reset left, and acknowledged.
+``rst_cfg_n``    acknowledged  Done before the reset. An acknowledge that rose at the last
+                               clk_cfg edge before the reset took effect is still high in the
+                               reset's first cycle and counts as given before the reset. The
+                               first access after the release is done, also when it equals
+                               this one.
+``rst_core_n``   waiting       An access to a clk_core register, a command, staging or
+                               ``STAGE_INDEX`` write and a read of a lane setting register are
+                               held until the reload is done, then done on the state that the
+                               reset left, and acknowledged. Other accesses go on.
 ``rst_core_n``   sent          The port sees the reset (section 8), drops the transfer and sends
                                it again after the reload. It is done once, on the state that
-                               the reset left: a swap makes bank B active, an arm arms, a clear
-                               of ``STATUS.rejected`` finds it clear. What clk_core did with the
-                               access before the reset is undone by the reset, except that the
-                               program banks keep their contents: a commit writes its entry
-                               again, from the staged rule that the reset cleared.
+                               the reset left. A swap makes bank B active, an arm arms, a clear
+                               of ``STATUS.rejected`` finds it clear, and a commit finds no
+                               staged rule, so it writes nothing, sets ``STATUS.rejected`` and
+                               is acknowledged. What clk_core did with the access before the
+                               reset is undone by the reset, except that the program banks keep
+                               their contents. A commit that clk_core did before the reset
+                               therefore stays in its entry.
 ``rst_core_n``   acknowledged  Done before the port saw the reset, and undone by the reset like
                                any earlier result (a swap so acknowledged is undone when the
-                               active bank returns to A). The edge rule above applies.
+                               active bank returns to A). The edge rule of section 8 applies.
 ``rst_ref_n``    waiting       A ``TB_LOAD`` write is held until the reload of the clk_ref copy
                                is done, then written and acknowledged. Other accesses go on.
 ``rst_ref_n``    sent          A ``TB_LOAD`` write is dropped and written again after the
@@ -613,44 +633,57 @@ Reset            Stage         Outcome
 ``rst_ref_n``    acknowledged  Done. The reload gives clk_ref the value again.
 ===============  ============  =================================================================
 
-The accesses whose repeat would change state are the ``COMMAND`` writes (swap
-now, arm, disarm, clear of ``STATUS.rejected``) and the commit, the write to
-``STAGE_DATA7``. A swap now done twice would leave the active bank as it was;
-an arm done again after its swap was taken would arm a second swap; a commit
-done again after a clk_core reset writes words 0 to 6 of its entry as 0. A
-disarm or a clear of ``STATUS.rejected`` done again would change nothing,
-since no other access comes between the two and only a staging write sets
-the flag, but they are taken as repeats all the same. The other writes (lane
-registers, ``STAGE_DATA0`` to ``STAGE_DATA6``, ``STAGE_INDEX``, ``TB_LOAD``)
-write the same value again, and reads change nothing.
+The port cannot tell an access that the master presents again after a
+clk_cfg reset from a new one. clk_core therefore keeps a record of the last
+port access that it did (its kind, address, ``STAGE_INDEX`` value and write
+data), which the read-back does not change. It takes an access as a repeat
+when all of the following hold, and does every other access:
 
-The access turn is one bit of the register port. It changes at each
-acknowledge of an access that goes to clk_core and goes with each such
-access. A clk_cfg reset leaves it as it is, and a clk_core reset clears it
-together with clk_core's record of the turn of the last port access that it
-did. An access to clk_core that carries the recorded turn is therefore one
-that a clk_cfg reset cut after clk_core did it.
+* The port sent its last access to clk_core before a clk_cfg reset, the reset
+  cut that access, and no access has been acknowledged since. The access is
+  therefore the first after the release. An access that the port serves
+  itself, such as a ``STAGE_INDEX`` write, is acknowledged and so ends this
+  condition.
+* clk_core did the recorded access, and its acknowledge was never given.
+* The access equals the record in kind, address, ``STAGE_INDEX`` and write
+  data.
+* clk_core has not dropped the record. It drops the record when a frame
+  strobe takes an armed swap after the recorded access, and a clk_core reset
+  clears it. The access's own swap does not drop it.
 
-The port cannot tell the access that the master still presents after a
-clk_cfg reset from a new one: only the master knows whether it gave the first
-one up. A master that holds its request through the reset sees one
-acknowledge, after the read-back, and the access done once. A master that
-gives an access up at a clk_cfg reset does not know whether it was done, and
-its first access after the release must be a read of ``STATUS``: the active
-bank, the armed state and the rejected flag show what the cut access did, and
-the read's acknowledge changes the turn. A write presented first after the
-release would instead be taken for the cut access if clk_core did that one,
-and acknowledged without being done.
+A repeated write is done as a read of its address, which changes nothing,
+and acknowledged. A repeated read is done like any read.
 
-A clk_cfg reset clears ``STAGE_INDEX``, so a commit that is done after the
-release writes entry 0 of the inactive bank. A master that holds a commit
-through a clk_cfg reset therefore reads back entry 0 and its own entry
-through ``RULE_DATA`` and commits again where needed.
+The outcome of the first access after the release is given in the
+following table. It is the same for a master that holds the cut access
+through the reset and for one that gives it up, which does not know whether
+the access was done.
 
-After a clk_core reset the staged rule is cleared, so a master that commits a
-rule after such a reset writes ``STAGE_DATA0`` to ``STAGE_DATA6`` again
-first. The master learns of the reset from the system that gave it, and sees
-``STATUS.core ready`` at 0 until the reload is done.
+=============================================  =====================================================
+First access after the release                 Outcome
+=============================================  =====================================================
+the cut access, which clk_core had not done    Done and acknowledged.
+the cut access, which clk_core did             Acknowledged without being done again.
+the cut access, which clk_core did, when a     Done again. An arm arms a new swap, and a staging or
+frame strobe took an armed swap after it       commit write that was refused while the swap was
+                                               armed is taken.
+any other access (the master gave the cut      Done and acknowledged.
+access up)
+=============================================  =====================================================
+
+Any access after the first is done. A reset that cut the last access before
+clk_core took it up leaves the record on the access that clk_core did before
+that one. If that earlier access was never acknowledged either, because an
+earlier clk_cfg reset cut it, an access equal to it that the master presents
+first is taken as its repeat.
+
+A clk_core reset clears the staged rule, its mark and ``STAGE_INDEX``
+(sections 6.3 and 8). A staging write that the reset cut or held is done
+after the reload and marks the rule as staged, while the words that were
+staged before the reset stay zero. A master that commits a rule after such a
+reset therefore writes ``STAGE_INDEX`` and ``STAGE_DATA0`` to
+``STAGE_DATA6`` again first. The master learns of the reset from the system
+that gave it, and sees ``STATUS.core ready`` at 0 until the reload is done.
 
 An access presented in the first clk_cfg cycle after a release follows the
 same rules: after ``rst_cfg_n`` it is acknowledged only once the read-back is
