@@ -1,10 +1,9 @@
 # ===========================================================================
 # scan_stitch.tcl: stitch the scan flops into chains by location
 # ===========================================================================
-# Sourced by the placement stage after a first global placement. Chain k
-# takes the flops behind lane k's gate, the chains after the last lane up
-# to 9 share the other clk_core flops, 10 takes the clk_cfg flops and 11
-# the clk_ref flops.
+# Sourced by the placement stage after a first global placement. Chains 0
+# to 9 share the clk_core flops in one walk over the die, 10 takes the
+# clk_cfg flops and 11 the clk_ref flops. The spare flops join no chain.
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -13,21 +12,27 @@ set dbu   [$block getDefUnits]
 # Clock of each scan flop
 # ---------------------------------------------------------------------------
 # The CLK net is followed up through buffers, inverters and clock gates to
-# a clock port. A lane gate names its lane.
-set chain_of_net [dict create]
-set chain_flops  [dict create]
+# a clock port. A clk_core flop behind a lane gate keeps its lane, so that
+# the walk takes one region at a time.
+set region_of_net [dict create]
+set region_flops  [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
-  if {![dict exists $chain_of_net $clock_net]} {
-    set chain ""
-    set net $clock_net
-    while {$chain eq ""} {
+  if {![dict exists $region_of_net $clock_net]} {
+    set region ""
+    set lane   ""
+    set net    $clock_net
+    while {$region eq ""} {
       set bterms [$net getBTerms]
       if {[llength $bterms]} {
-        set chain [dict get {clk_core core clk_cfg 10 clk_ref 11} [[lindex $bterms 0] getName]]
+        set port [[lindex $bterms 0] getName]
+        set region [dict get {clk_core core clk_cfg cfg clk_ref ref} $port]
+        if {$region eq "core" && $lane ne ""} {
+          set region lane_$lane
+        }
         break
       }
       set driver NULL
@@ -40,30 +45,28 @@ foreach inst [$block getInsts] {
         error "clock of [$inst getName] has no source"
       }
       set cell [$driver getInst]
-      if {[regexp {u_gate_lane\\?\[(\d+)\\?\]} [$cell getName] -> lane]} {
-        set chain $lane
-        break
-      }
+      regexp {u_gate_lane\\?\[(\d+)\\?\]} [$cell getName] -> lane
       set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
       set net [[$cell findITerm $input] getNet]
     }
-    dict set chain_of_net $clock_net $chain
+    dict set region_of_net $clock_net $region
   }
-  dict lappend chain_flops [dict get $chain_of_net $clock_net] $inst
+  dict lappend region_flops [dict get $region_of_net $clock_net] $inst
 }
 
 # ---------------------------------------------------------------------------
 # Order by location
 # ---------------------------------------------------------------------------
-# Bands of 5 um from south to north, walked west to east and back
-set band [expr {round(5.0 * $dbu)}]
-proc by_location {flops} {
+# Bands of ten rows, walked west to east and back, from south to north or
+# from north to south. Ten rows gave the shortest walk of the bands tried.
+set band [expr {round(10 * $row_height * $dbu)}]
+proc by_location {flops northward} {
   global band
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lappend keyed [list [expr {$northward ? $row : -$row}] [expr {$row % 2 ? -$x : $x}] $inst]
   }
   lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }
 }
@@ -99,29 +102,41 @@ proc keep_synchronizers {flops} {
   return $ordered
 }
 
-set chains [dict create]
-set lanes  0
-foreach chain [dict keys $chain_flops] {
-  if {$chain ne "core"} {
-    dict set chains $chain [keep_synchronizers [by_location [dict get $chain_flops $chain]]]
-    if {$chain < 10} {
-      incr lanes
-    }
+# The clk_core regions are taken from west to east, each walked the other
+# way up from the one before, so that the walk turns where they meet
+set middles {}
+dict for {region flops} $region_flops {
+  if {$region in {cfg ref}} {
+    continue
   }
+  set sum 0.0
+  foreach inst $flops {
+    set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+  }
+  lappend middles [list $region [expr {$sum / [llength $flops]}]]
 }
+set walk {}
+set northward 1
+foreach entry [lsort -real -index 1 $middles] {
+  lappend walk {*}[by_location [dict get $region_flops [lindex $entry 0]] $northward]
+  set northward [expr {!$northward}]
+}
+set walk [keep_synchronizers $walk]
 
-# The other clk_core flops are cut into equal parts of one walk, never
-# between the two stages of a synchronizer
-set core  [keep_synchronizers [by_location [dict get $chain_flops core]]]
-set parts [expr {10 - $lanes}]
-set start 0
-for {set part 0} {$part < $parts} {incr part} {
-  set end [expr {($part + 1) * [llength $core] / $parts}]
-  if {$end < [llength $core] && [regexp {\.stage1\$} [[lindex $core [expr {$end - 1}]] getName]]} {
+# The walk is cut into equal parts, never between the two stages of a
+# synchronizer
+set chains [dict create]
+set start  0
+for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
+  set end [expr {round(($chain + 1) * [llength $walk] / double($scan_core_chains))}]
+  if {$end < [llength $walk] && [regexp {\.stage1\$} [[lindex $walk [expr {$end - 1}]] getName]]} {
     incr end
   }
-  dict set chains [expr {$lanes + $part}] [lrange $core $start [expr {$end - 1}]]
+  dict set chains $chain [lrange $walk $start [expr {$end - 1}]]
   set start $end
+}
+foreach {chain region} [list $scan_core_chains cfg [expr {$scan_core_chains + 1}] ref] {
+  dict set chains $chain [keep_synchronizers [by_location [dict get $region_flops $region] 1]]
 }
 
 if {[dict size $chains] != $scan_chain_count} {

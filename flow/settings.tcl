@@ -162,6 +162,11 @@ set scan_twins {
 }
 set scan_chain_count 12
 
+# Chains 0 to 9 share the clk_core flops, and their lengths may differ by
+# this share of the longest
+set scan_core_chains  10
+set scan_balance      0.01
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
