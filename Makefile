@@ -44,7 +44,7 @@ $(SYNTH_DIR)/inputs.md5: $(RTL) tools/synth.tcl constraints/func.sdc FORCE
 	$(stamp)
 
 $(FLOW_DIR)/floorplan.md5: $(NETLIST) constraints/func.sdc flow/settings.tcl \
-    flow/floorplan.tcl flow/scan_swap.tcl flow/root_cells.tcl FORCE
+    flow/floorplan.tcl flow/scan_swap.tcl flow/root_cells.tcl flow/spares.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/global_place.md5: $(FLOORPLAN_ODB) constraints/func.sdc flow/settings.tcl \

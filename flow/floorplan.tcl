@@ -1,5 +1,5 @@
 # ===========================================================================
-# floorplan.tcl: die, macros, pins, regions, taps, grid and scan swap
+# floorplan.tcl: die, macros, pins, regions, taps, grid, scan, spares
 # ===========================================================================
 
 source flow/settings.tcl
@@ -368,7 +368,12 @@ source flow/scan_swap.tcl
 # ---------------------------------------------------------------------------
 source flow/root_cells.tcl
 
-# The scan twins are new instances and need their supplies
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+source flow/spares.tcl
+
+# The scan twins and spare cells are new instances and need their supplies
 global_connect
 
 # ---------------------------------------------------------------------------

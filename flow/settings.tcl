@@ -168,6 +168,38 @@ set scan_core_chains  10
 set scan_balance      0.01
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Group grid over the core, and the reach from any standard cell to the
+# nearest group
+set spare_columns 11
+set spare_rows    5
+set spare_reach   20.0
+
+# Cells of one group from west to east, with the tie cells in the middle.
+# Each entry is a name within the group, the cell, and the tie of its
+# inputs.
+set spare_cells {
+  inv0   INVx1_ASAP7_75t_R    one
+  inv1   INVx1_ASAP7_75t_R    one
+  inv2   INVx2_ASAP7_75t_R    one
+  buf0   BUFx2_ASAP7_75t_R    one
+  buf1   BUFx4_ASAP7_75t_R    one
+  nand0  NAND2x1_ASAP7_75t_R  one
+  nand1  NAND2x1_ASAP7_75t_R  one
+  oai21  OAI21x1_ASAP7_75t_R  one
+  oai22  OAI22x1_ASAP7_75t_R  one
+  tiehi  TIEHIx1_ASAP7_75t_R  -
+  tielo  TIELOx1_ASAP7_75t_R  -
+  nor0   NOR2x1_ASAP7_75t_R   zero
+  nor1   NOR2x1_ASAP7_75t_R   zero
+  aoi21  AOI21x1_ASAP7_75t_R  zero
+  aoi22  AOI22x1_ASAP7_75t_R  zero
+  xor    XOR2x1_ASAP7_75t_R   zero
+  flop   SDFHx1_ASAP7_75t_R   zero
+}
+
+# ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 set place_density    0.62
