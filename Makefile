@@ -276,7 +276,8 @@ check-floorplan: $(PLACE_ODB)
 	CHECK_DEF=$(FLOW_DIR)/2_place.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def \
 	  $(RUN_CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
 
-# The check must fail on the bad case, and for the reason that the case holds
+# The check must fail on the bad case, for each reason that the case holds.
+# The tied spare flop spare_0_00_flop must stay out of the stray flops.
 check-floorplan-bad:
 	@mkdir -p $(FLOW_DIR)
 	@if CHECK_DEF=tests/cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=tests/cases/floorplan_bad.def \
@@ -287,6 +288,18 @@ check-floorplan-bad:
 	@grep -q "CHECK FAIL macro .* faces" $(FLOW_DIR)/check_floorplan_bad.log
 	@grep -q "CHECK FAIL pin rx_data.* not on the south edge" $(FLOW_DIR)/check_floorplan_bad.log
 	@grep -q "CHECK FAIL macro .* has 0 M5 VSS straps across its rails" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL scan chains 0 to 9 range from 2 to 3 flops" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL scan chain 1 crosses clocks: clk_cfg clk_core" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL scan chain 10 is clocked by clk_ref, not clk_cfg" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL 1 scan flops are in no chain: u_stray_q$$" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL 1 cells lie more than 20 um from a spare group: u_stray_q" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL spare flop spare_0_01_flop has CLK not tied" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL spare flop spare_0_02_flop is in scan chain 2" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL spare cell spare_loose belongs to no group" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL spare cell spare_0_00_tielo is not TIELOx1" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL spare group spare_0_00 lacks inv0," $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "CHECK FAIL spare cell spare_0_01_flop is not fixed" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep -q "^scan: 3 spare flops (spare_\*) exempt from the chains" $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check_floorplan failed the bad case as expected"
 
 # The placement checks must fail on constraints that name missing objects

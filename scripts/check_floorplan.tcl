@@ -1,5 +1,5 @@
 # ===========================================================================
-# check_floorplan.tcl: placed design against floorplan and scan targets
+# check_floorplan.tcl: placed design against floorplan, scan and spares
 # ===========================================================================
 # openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_DEF set to
 # the placed DEF and CHECK_FLOORPLAN_DEF to the floorplan DEF
@@ -85,7 +85,6 @@ if {abs([$die dx] - 2 * [$die dy]) > round($site_width * $dbu)} {
 # Macros: orientation toward their own strip, and keep-outs
 # ---------------------------------------------------------------------------
 set macros {}
-set lane_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name   [$inst getName]
@@ -95,7 +94,6 @@ foreach inst [$block getInsts] {
       continue
     }
     set expected [expr {$lane % 2 ? "MY" : "R0"}]
-    set lane_count [expr {max($lane_count, $lane + 1)}]
   } elseif {$master eq "fakeram7_64x256"} {
     set expected MY
   } else {
@@ -296,8 +294,8 @@ foreach side {rx tx} {
 # Scan chains
 # ---------------------------------------------------------------------------
 # Each chain is followed from scan_in through buffers and inverters, flop by
-# flop, to scan_out. Every scan flop lies in one chain, and every flop of a
-# chain has the same clock source.
+# flop, to scan_out. Every scan flop but the spares lies in one chain, and
+# every flop of a chain has the same clock port.
 # Buffers and inverters of any kind: one signal input, one output, no state
 proc single_input {master} {
   if {[$master isSequential] || [$master isBlock]} {
@@ -345,13 +343,12 @@ proc loads_through_buffers {net} {
   return $found
 }
 
-# Clock port of a flop, and the lane gate on the way if there is one
+# Clock port of a flop, through buffers, inverters and clock gates
 proc clock_source {inst} {
-  set gate ""
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
-      return [list [[lindex [$net getBTerms] 0] getName] $gate]
+      return [[lindex [$net getBTerms] 0] getName]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -362,9 +359,6 @@ proc clock_source {inst} {
     if {$driver eq ""} {
       break
     }
-    if {[regexp {u_gate_lane\\?\[(\d+)\\?\]} [$driver getName] -> lane]} {
-      set gate $lane
-    }
     set net "NULL"
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
@@ -372,18 +366,32 @@ proc clock_source {inst} {
       }
     }
   }
-  return [list none $gate]
+  return none
 }
 
-set scan_flops 0
+set scan_flops  {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    lappend scan_flops $inst
   }
 }
 
-set chained 0
+# Chains 0 to 9 hold clk_core, 10 clk_cfg and 11 clk_ref
+set chain_clock [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  dict set chain_clock $chain [expr {$chain < $scan_core_chains ? "clk_core"
+                                   : $chain == $scan_core_chains ? "clk_cfg" : "clk_ref"}]
+}
+
+set chained      [dict create]
 set chains_found 0
+set core_lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   if {$in_term eq "NULL" || [$in_term getNet] eq "NULL"} {
@@ -392,7 +400,6 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set net     [$in_term getNet]
   set sources {}
-  set gates   {}
   set length  0
   set last    ""
   set ended   0
@@ -416,12 +423,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       break
     }
     incr length
-    lassign [clock_source $next] port gate
-    dict set sources $port 1
-    dict set gates "$gate" 1
+    dict set chained [$next getName] $chain
+    dict set sources [clock_source $next] 1
     set last $next
     set net [[$next findITerm QN] getNet]
-    if {$length > $scan_flops} {
+    if {$length > [llength $scan_flops] + [llength $spare_flops]} {
       fail "scan chain $chain loops"
       break
     }
@@ -430,38 +436,188 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     continue
   }
   incr chains_found
-  incr chained $length
-  if {[dict size $sources] != 1} {
-    fail "scan chain $chain crosses clocks: [dict keys $sources]"
+  if {$chain < $scan_core_chains} {
+    lappend core_lengths $length
   }
-  set expected_gate [expr {$chain < $lane_count ? $chain : ""}]
-  if {[dict keys $gates] ne [list $expected_gate]} {
-    fail "scan chain $chain takes flops behind lane gates [dict keys $gates], not only lane $expected_gate"
+  if {[dict size $sources] != 1} {
+    fail "scan chain $chain crosses clocks: [lsort [dict keys $sources]]"
+  } elseif {[dict keys $sources] ne [dict get $chain_clock $chain]} {
+    fail "scan chain $chain is clocked by [dict keys $sources], not [dict get $chain_clock $chain]"
   }
   if {$last ne "" && [regexp {\.stage1\$} [$last getName]]} {
     fail "scan chain $chain ends on the synchronizer stage [$last getName]"
   }
-  puts "scan chain $chain: $length flops, clock [dict keys $sources]"
+  puts "scan chain $chain: $length flops, clock [lsort [dict keys $sources]]"
 }
 if {$chains_found != $scan_chain_count} {
   fail "$chains_found complete scan chains, not $scan_chain_count"
 }
-if {$chained != $scan_flops} {
-  fail "$chained of $scan_flops scan flops are in a chain"
+
+# Lengths of chains 0 to 9 within the balance of the longest
+if {[llength $core_lengths] == $scan_core_chains} {
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  set longest  [tcl::mathfunc::max {*}$core_lengths]
+  if {$longest - $shortest > $scan_balance * $longest} {
+    fail [format "scan chains 0 to %d range from %d to %d flops, more than %.0f%% apart" \
+      [expr {$scan_core_chains - 1}] $shortest $longest [expr {100 * $scan_balance}]]
+  }
+  puts "scan chains 0 to [expr {$scan_core_chains - 1}]: $shortest to $longest flops"
 }
 
-# Every SE pin is driven from scan_en through buffers only
+# Every scan flop but the spares lies in one chain
+set strays {}
+foreach inst $scan_flops {
+  if {![dict exists $chained [$inst getName]]} {
+    lappend strays [$inst getName]
+  }
+}
+if {[llength $strays]} {
+  fail "[llength $strays] scan flops are in no chain: [join [lrange $strays 0 4] {, }]"
+}
+puts "scan: [dict size $chained] flops in chains, [llength $scan_flops] scan flops besides the spares"
+
+# The spare flops are exempt by name, since a logic fix puts one on a chain
+# in metal. Until then its clock, SE and SI must be tied.
+foreach inst $spare_flops {
+  if {[dict exists $chained [$inst getName]]} {
+    fail "spare flop [$inst getName] is in scan chain [dict get $chained [$inst getName]]"
+  }
+  foreach pin {CLK SE SI} {
+    set net [[$inst findITerm $pin] getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      fail "spare flop [$inst getName] has $pin not tied"
+    }
+  }
+}
+puts "scan: [llength $spare_flops] spare flops (spare_*) exempt from the chains, as spares for logic fixes in metal"
+
+# Every SE pin but the spares' is driven from scan_en through buffers only
 set se_pins 0
 set scan_en [$block findBTerm scan_en]
 if {$scan_en ne "NULL" && [$scan_en getNet] ne "NULL"} {
   foreach load [loads_through_buffers [$scan_en getNet]] {
-    if {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SE"} {
+    if {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SE"
+        && ![string match spare_* [[$load getInst] getName]]} {
       incr se_pins
     }
   }
 }
-if {$se_pins != $scan_flops} {
-  fail "scan_en reaches $se_pins of $scan_flops SE pins through buffers"
+if {$se_pins != [llength $scan_flops]} {
+  fail "scan_en reaches $se_pins of [llength $scan_flops] SE pins through buffers"
+}
+
+# ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+# A group is the cells named spare_ROW_COLUMN_*. Each holds every cell of
+# the list, fixed, and every standard cell lies within reach of one.
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_(\w+)$} [$inst getName] -> group name]} {
+    dict set spare_groups $group $name $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    fail "spare cell [$inst getName] belongs to no group"
+  }
+}
+set spare_boxes {}
+dict for {group members} $spare_groups {
+  set missing {}
+  foreach {name cell tie} $spare_cells {
+    if {![dict exists $members $name]} {
+      lappend missing $name
+    } elseif {[[[dict get $members $name] getMaster] getName] ne $cell} {
+      fail "spare cell ${group}_$name is not $cell"
+    }
+  }
+  if {[llength $missing]} {
+    fail "spare group $group lacks [join $missing {, }]"
+  }
+  set x0 ""
+  dict for {name inst} $members {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      fail "spare cell [$inst getName] is not fixed ([$inst getPlacementStatus])"
+    }
+    set box [$inst getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  lappend spare_boxes [list $x0 $y0 $x1 $y1]
+}
+
+# Reach from the centre of each standard cell to the nearest group's outline.
+# Each bin of the reach's size keeps the groups within reach of any of its
+# points, and a cell with none there is measured against every group.
+proc box_distance {box x y} {
+  lassign $box x0 y0 x1 y1
+  expr {hypot(max($x0 - $x, 0, $x - $x1), max($y0 - $y, 0, $y - $y1))}
+}
+
+set reach     [expr {$spare_reach * $dbu}]
+set bin_size  [expr {round($reach)}]
+set far_cells {}
+set farthest  0.0
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE"
+      || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set bin [list [expr {int(floor($x / $bin_size))}] [expr {int(floor($y / $bin_size))}]]
+  if {![dict exists $bins $bin]} {
+    lassign $bin column row
+    set bx0 [expr {$column * $bin_size}]
+    set by0 [expr {$row * $bin_size}]
+    set bx1 [expr {$bx0 + $bin_size}]
+    set by1 [expr {$by0 + $bin_size}]
+    set near {}
+    foreach entry $spare_boxes {
+      lassign $entry x0 y0 x1 y1
+      if {hypot(max($x0 - $bx1, 0, $bx0 - $x1), max($y0 - $by1, 0, $by0 - $y1)) <= $reach} {
+        lappend near $entry
+      }
+    }
+    dict set bins $bin $near
+  }
+  set nearest 1e12
+  foreach entry [dict get $bins $bin] {
+    set nearest [expr {min($nearest, [box_distance $entry $x $y])}]
+  }
+  if {$nearest > $reach} {
+    foreach entry $spare_boxes {
+      set nearest [expr {min($nearest, [box_distance $entry $x $y])}]
+    }
+    if {[llength $spare_boxes]} {
+      lappend far_cells [format "%s (%.1f um)" [$inst getName] [expr {$nearest / $dbu}]]
+    } else {
+      lappend far_cells "[$inst getName] (no group)"
+    }
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+}
+if {[llength $far_cells]} {
+  fail [format "%d cells lie more than %.0f um from a spare group: %s" \
+    [llength $far_cells] $spare_reach [join [lrange $far_cells 0 4] {, }]]
+}
+if {[llength $spare_boxes]} {
+  puts [format "spares: %d groups, the farthest standard cell %.2f um from one" \
+    [dict size $spare_groups] [expr {$farthest / $dbu}]]
 }
 
 # ---------------------------------------------------------------------------
