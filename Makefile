@@ -407,7 +407,8 @@ scan-sim: scan-netlist
 	$(call SCAN_SHIFT,$(SCAN_DIR)/inkster_fhi.v,$(SCAN_DIR)/shift) 2>&1 | tee $(SCAN_DIR)/scan_sim.log
 
 # A register skipped in chain 3 must fail the chain checks, and a closed
-# clock gate in front of chain 3 must fail that chain's shift
+# clock gate in front of chain 3 must fail the shift of every chain behind
+# it and of no other
 scan-sim-bad: scan-netlist
 	python3 tests/cases/scan_chain_cases.py $(SCAN_DIR)/inkster_fhi.v $(SCAN_DIR)/cases \
 	  --cells $(SCAN_DIR)/cells.v --models $(SCAN_MODELS)
@@ -420,7 +421,13 @@ scan-sim-bad: scan-netlist
 	@grep -q '^ *3 .*FAIL .*feeds 2 scan inputs' $(SCAN_DIR)/cases/register_skipped.log
 	@grep -q '^FAIL  scan registers in no chain: 1 ' $(SCAN_DIR)/cases/register_skipped.log
 	@grep -q '^ *3 .*FAIL  cycle ' $(SCAN_DIR)/cases/gate_closed.log
-	@test $$(grep -c ' PASS$$' $(SCAN_DIR)/cases/gate_closed.log) -eq 11
+	@behind=" $$(cat $(SCAN_DIR)/cases/gate_closed.chains) "; \
+	for chain in $$(seq 0 11); do \
+	  case $$behind in \
+	    *" $$chain "*) grep -q "^ *$$chain .*FAIL  cycle " $(SCAN_DIR)/cases/gate_closed.log ;; \
+	    *) grep -q "^ *$$chain .* PASS$$" $(SCAN_DIR)/cases/gate_closed.log ;; \
+	  esac || { echo "scan_sim: chain $$chain of gate_closed.v is not as expected"; exit 1; }; \
+	done
 	@echo "scan_sim failed both bad cases as expected"
 
 # ---------------------------------------------------------------------------

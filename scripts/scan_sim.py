@@ -19,8 +19,11 @@ from pathlib import Path
 
 CHAINS = 12
 
-# Bits seen at the end of the longest chain
+# Bits seen at the end of the longest chain after it has been filled twice
 MARGIN = 256
+
+# Spare registers keep their clock, SE and SI tied until a fix uses them
+SPARE = "spare_"
 
 TOKEN = re.compile(
     r"//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBdDhH][0-9a-fA-FxXzZ_]+|\d+|\S",
@@ -393,6 +396,9 @@ def main():
                 failures.append(f"{name} is in chains {owner[name]} and {chain}")
             owner[name] = chain
     outside = sorted(n for n, m in netlist.cells.items() if m.kind == "scan" and n not in owner)
+    spares = [n for n in outside if n.startswith(SPARE)]
+    outside = [n for n in outside if not n.startswith(SPARE)]
+    print(f"spare scan registers ({SPARE}*) in no chain, exempt as spares for logic fixes in metal: {len(spares)}")
     if outside:
         failures.append(f"scan registers in no chain: {len(outside)} ({', '.join(outside[:5])})")
     plain = sorted(n for n, m in netlist.cells.items() if m.register and m.kind != "scan")
@@ -405,8 +411,12 @@ def main():
         print(f"  {name} ({netlist.cells[name].name})")
 
     # Shift
+    # Until every chain has been filled once, a register may still hold its
+    # unknown start value, and the simulator takes a clock gate's unknown
+    # output as clock edges. The run therefore goes on until bits shifted in
+    # after that fill have passed through the longest chain.
     longest = max((len(r) for r, _ in chains.values()), default=0)
-    cycles = longest + MARGIN
+    cycles = 2 * longest + MARGIN
     try:
         streams, outputs = simulate(options.netlist, options.folder, cycles)
     except (OSError, Unchecked) as error:
@@ -437,7 +447,7 @@ def main():
     if failed or failures:
         print(f"SCAN SIM FAIL  {failed} of {CHAINS} chains failed, {len(failures)} other faults")
         return 1
-    print(f"SCAN SIM PASS  {CHAINS} chains, {chained} scan registers, every one in exactly one chain")
+    print(f"SCAN SIM PASS  {CHAINS} chains, {chained} scan registers, every one but the spares in exactly one chain")
     return 0
 
 

@@ -5,8 +5,9 @@
 # Makes two copies of a netlist in a folder. In register_skipped.v the scan
 # input of the middle register of chain 3 takes the output of the register
 # two places before it, so one register drops out of the chain. In
-# gate_closed.v the clock gate in front of chain 3 has its test enable tied
-# low, so that chain shifts only when the gate's own enable happens to be 1.
+# gate_closed.v the clock gate in front of the first gated register of chain
+# 3 has its test enable tied low, so its chains shift only when the gate's
+# own enable happens to be 1. gate_closed.chains lists those chains.
 
 import argparse
 import re
@@ -41,10 +42,13 @@ def reconnect(text, instance, pin, net):
 
 
 def clock_gate(netlist, register):
-    """The clock gate that drives a register, through buffers and inverters."""
+    """The clock gate that drives a register through buffers and inverters,
+    or None for a register on an ungated clock."""
     net = netlist.pins[register]["CLK"]
     while True:
         drivers = netlist.drivers.get(net, [])
+        if not drivers and net in netlist.inputs:
+            return None
         if len(drivers) != 1:
             sys.exit(f"clock net {net} has {len(drivers)} drivers")
         name, _ = drivers[0]
@@ -79,10 +83,14 @@ def main():
     (options.folder / "register_skipped.v").write_text(reconnect(text, target, "SI", source_net))
     print(f"register_skipped.v: SI of {target} on {source_net}, so {registers[middle - 1]} is skipped")
 
-    # Clock gate closed in shift
-    gate = clock_gate(netlist, registers[0])
+    # Clock gate closed in shift. Its registers lie in chain 3 and in the
+    # chains next to it in the walk, and every one of those must fail.
+    gate = next(g for g in (clock_gate(netlist, r) for r in registers) if g)
+    behind = [chain for chain in range(scan_sim.CHAINS)
+              if gate in {clock_gate(netlist, r) for r in scan_sim.trace(netlist, chain)[0]}]
     (options.folder / "gate_closed.v").write_text(reconnect(text, gate, "SE", "1'b0"))
-    print(f"gate_closed.v: SE of {gate} tied low")
+    (options.folder / "gate_closed.chains").write_text(" ".join(map(str, behind)) + "\n")
+    print(f"gate_closed.v: SE of {gate} tied low, chains {' '.join(map(str, behind))} behind it")
 
 
 if __name__ == "__main__":
