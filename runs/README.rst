@@ -41,6 +41,7 @@ M5 straps across macros     finish, ECO  +44.7     0         +11.6     0        
 1.3 ECO layout, eco_so2     ECO, finish  +25.4     0         +6.8      0         0      19,059 um2, 58%
 1.3 record, so15            ECO, finish  +25.4     0         +6.8      0         0      19,059 um2, 58%
 1.3 release, so16           ECO, finish  +25.4     0         +6.8      0         0      19,059 um2, 58%
+2.0 scan chains, spares     finish       +26.8     0         +10.5     0         0      19,248 um2, 58%
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
 The records beside this table give the cause and fix of each change. The
@@ -55,4 +56,6 @@ of so9; its record is "Release 1.1.1". The runs so12 and so14 of release
 1.2 built it again unchanged; their record is "Release 1.2: bench gaps
 closed". The row headed 1.3 is the functional ECO on that layout, whose
 figures the record run so15 and the release run so16 repeat; its record is
-"Release 1.3: functional ECO of the access turn".
+"Release 1.3: functional ECO of the access turn". The row headed 2.0 is
+the layout with balanced scan chains and spare cells; its record is
+"Release 2.0: balanced scan chains and spares".
