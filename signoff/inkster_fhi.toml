@@ -39,6 +39,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # Port drivers and loads, and budgets the specification leaves to the project
 [[timing.port]]
 name    = "*"
@@ -54,6 +58,12 @@ output_ns = [0.0, 0.39]
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
