@@ -107,16 +107,16 @@ $(FLOW_DIR)/cts.md5: $(CTS_TREE_ODB) constraints/func.sdc flow/settings.tcl flow
     flow/cts_procs.tcl flow/regions.tcl flow/cts_repair.tcl FORCE
 	$(stamp)
 
-$(FLOW_DIR)/route.md5: $(CTS_ODB) constraints/func.sdc flow/settings.tcl flow/cts_settings.tcl \
-    flow/regions.tcl flow/scan_enable.tcl flow/route.tcl FORCE
+$(FLOW_DIR)/route.md5: $(CTS_ODB) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
+    flow/settings.tcl flow/cts_settings.tcl flow/regions.tcl flow/scan_enable.tcl flow/route.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/lead.md5: $(ROUTE_ODB) constraints/func.sdc flow/settings.tcl flow/cts_settings.tcl \
     flow/cts_procs.tcl flow/regions.tcl flow/eco_procs.tcl flow/macro_lead.tcl FORCE
 	$(stamp)
 
-$(FLOW_DIR)/finish.md5: $(LEAD_ODB) constraints/func.sdc flow/settings.tcl flow/cts_settings.tcl \
-    flow/scan_enable.tcl flow/finish.tcl FORCE
+$(FLOW_DIR)/finish.md5: $(LEAD_ODB) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
+    flow/settings.tcl flow/cts_settings.tcl flow/scan_enable.tcl flow/finish.tcl FORCE
 	$(stamp)
 
 cts: $(CTS_ODB)
@@ -146,7 +146,7 @@ $(FINAL_ODB): $(FLOW_DIR)/finish.md5
 # ---------------------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------------------
-# Rounds run while the final timing of either mode at SS or FF still has a
+# Rounds run while the final timing of any mode at SS or FF still has a
 # violation, up to ECO_ROUNDS. The first reads the sign-off run's parasitics
 # if they are named, every other the finish stage's own, and the finish
 # stage then fills and writes the final database again.
@@ -155,12 +155,12 @@ ECO_ROUNDS ?= 3
 
 # Exits with 0 on a violation, 1 when timing and the slew and capacitance
 # limits are met and 2 on a summary that is missing or cannot be read
-TIMING_MISSED = awk 'BEGIN { split("ss ff ss_shift ff_shift", scene) } \
-  NR <= 4 && (NF != 9 || $$1 != scene[NR] || $$2 != "setup_wns" || $$4 != "setup_tns" || $$6 != "hold_wns" || $$8 != "hold_tns") { bad = 1 } \
-  NR <= 4 { for (i = 3; i <= 9; i += 2) if ($$i !~ /^-?[0-9]+[.][0-9]+$$/) bad = 1; else if ($$i + 0 < 0) missed = 1 } \
-  NR == 5 && (NF != 5 || $$1 != "electrical" || $$2 != "slew_misses" || $$4 != "capacitance_misses" || $$3 !~ /^[0-9]+$$/ || $$5 !~ /^[0-9]+$$/) { bad = 1 } \
-  NR == 5 && ($$3 + 0 > 0 || $$5 + 0 > 0) { missed = 1 } \
-  END { exit (bad || NR != 5) ? 2 : !missed }'
+TIMING_MISSED = awk 'BEGIN { split("ss ff ss_shift ff_shift ss_capture ff_capture", scene) } \
+  NR <= 6 && (NF != 9 || $$1 != scene[NR] || $$2 != "setup_wns" || $$4 != "setup_tns" || $$6 != "hold_wns" || $$8 != "hold_tns") { bad = 1 } \
+  NR <= 6 { for (i = 3; i <= 9; i += 2) if ($$i !~ /^-?[0-9]+[.][0-9]+$$/) bad = 1; else if ($$i + 0 < 0) missed = 1 } \
+  NR == 7 && (NF != 5 || $$1 != "electrical" || $$2 != "slew_misses" || $$4 != "capacitance_misses" || $$3 !~ /^[0-9]+$$/ || $$5 !~ /^[0-9]+$$/) { bad = 1 } \
+  NR == 7 && ($$3 + 0 > 0 || $$5 + 0 > 0) { missed = 1 } \
+  END { exit (bad || NR != 7) ? 2 : !missed }'
 
 eco: $(FINAL_ODB)
 	@spef=$(ECO_SPEF); \

@@ -24,13 +24,16 @@ if {![info exists ::env(ROUTER_SETUP)]} {
 }
 eval $::env(ROUTER_SETUP)
 
-# Both modes at both corners, as in the route stage. The shift scenes
+# Every mode at both corners, as in the route stage. The test mode scenes
 # exist before the parasitics are read, since these reach only the scenes
 # that are there.
 set_mode func
 set_mode shift
-foreach corner {ss ff} {
-  define_scene ${corner}_shift -mode shift -liberty $cts_libs($corner)
+set_mode capture
+foreach mode {shift capture} {
+  foreach corner {ss ff} {
+    define_scene ${corner}_$mode -mode $mode -liberty $cts_libs($corner)
+  }
 }
 
 # Extracted parasitics, the sign-off run's or the finish stage's own. The
@@ -38,8 +41,9 @@ foreach corner {ss ff} {
 read_spef $::env(ECO_SPEF)
 
 set ::clock_tree_built 1
-read_sdc -mode func  $func_sdc
-read_sdc -mode shift constraints/shift.sdc
+read_sdc -mode func    $func_sdc
+read_sdc -mode shift   constraints/shift.sdc
+read_sdc -mode capture constraints/capture.sdc
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -63,14 +63,18 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] $flow_dir/6_final.v
 # ---------------------------------------------------------------------------
 # Timing on extracted wires
 # ---------------------------------------------------------------------------
-# Both modes at both corners. The shift scenes exist before the parasitics
-# are read, since these reach only the scenes that are there.
-set shift_sdc constraints/shift.sdc
-set scenes    {ss ff ss_shift ff_shift}
+# Every mode at both corners. The test mode scenes exist before the
+# parasitics are read, since these reach only the scenes that are there.
+set shift_sdc   constraints/shift.sdc
+set capture_sdc constraints/capture.sdc
+set scenes      {ss ff ss_shift ff_shift ss_capture ff_capture}
 set_mode func
 set_mode shift
-foreach corner {ss ff} {
-  define_scene ${corner}_shift -mode shift -liberty $cts_libs($corner)
+set_mode capture
+foreach mode {shift capture} {
+  foreach corner {ss ff} {
+    define_scene ${corner}_$mode -mode $mode -liberty $cts_libs($corner)
+  }
 }
 
 # The kit's extraction rules hold one RC corner, which serves SS and FF
@@ -81,8 +85,9 @@ read_spef  $flow_dir/6_final.spef
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints find from the extracted tree
 set ::clock_tree_built 1
-read_sdc -mode func  $func_sdc
-read_sdc -mode shift $shift_sdc
+read_sdc -mode func    $func_sdc
+read_sdc -mode shift   $shift_sdc
+read_sdc -mode capture $capture_sdc
 
 foreach scene $scenes {
   report_checks -path_delay max -scenes $scene -group_path_count 5 -format end -digits 1

@@ -30,26 +30,31 @@ eval $::env(ROUTER_SETUP)
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
-# Hold is repaired in scan shift too, where every port has a hold budget of
-# 0 ps, against 40 ps on the receive lanes in functional mode. Port budgets
-# count from the registers' mean clock arrival, so the constraints are read
-# once the tree has wires.
-set shift_sdc constraints/shift.sdc
-set scenes    {ss ff ss_shift ff_shift}
+# Hold is repaired in scan shift and capture too, where every port has a
+# hold budget of 0 ps, against 40 ps on the receive lanes in functional
+# mode. Port budgets count from the registers' mean clock arrival, so the
+# constraints are read once the tree has wires.
+set shift_sdc   constraints/shift.sdc
+set capture_sdc constraints/capture.sdc
+set scenes      {ss ff ss_shift ff_shift ss_capture ff_capture}
 
-# The corners' scenes time the functional mode. The shift scenes exist
+# The corners' scenes time the functional mode. The test mode scenes exist
 # before any parasitics are read, since these reach only the scenes that
 # are there.
 set_mode func
 set_mode shift
-foreach corner {ss ff} {
-  define_scene ${corner}_shift -mode shift -liberty $cts_libs($corner)
+set_mode capture
+foreach mode {shift capture} {
+  foreach corner {ss ff} {
+    define_scene ${corner}_$mode -mode $mode -liberty $cts_libs($corner)
+  }
 }
 
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc -mode func  $func_sdc
-read_sdc -mode shift $shift_sdc
+read_sdc -mode func    $func_sdc
+read_sdc -mode shift   $shift_sdc
+read_sdc -mode capture $capture_sdc
 
 # ---------------------------------------------------------------------------
 # Global route
