@@ -207,7 +207,7 @@ $(FINAL_GDS): $(FLOW_DIR)/gds.md5
 	$(call GDS_MERGE,$(FLOW_DIR))
 
 $(VIEWS_DIR)/views.md5: $(FINAL_ODB) $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc \
-    flow/settings.tcl flow/views.tcl flow/views_block.tcl FORCE
+    constraints/capture.sdc flow/settings.tcl flow/views.tcl flow/views_block.tcl FORCE
 	$(stamp)
 
 views: $(VIEWS_DIR)/views.done
@@ -226,7 +226,7 @@ define write_views
 	  FLOW_DIR=$(1) VIEW_CORNER=$$corner VIEW_DIR=$(2) VIEW_SDC=$(2)/func_model.sdc \
 	    $(RUN_STAGE) flow/views.tcl 2>&1 | tee $(2)/views_$$corner.log; \
 	done
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  FLOW_DIR=$(1) VIEW_MODE=$$mode VIEW_DIR=$(2) $(RUN_STAGE) flow/views_block.tcl 2>&1 | tee $(2)/views_$$mode.log; \
 	done
 	cp $(1)/6_final.gds $(2)/inkster_fhi.gds
@@ -507,8 +507,8 @@ VIEWS_CHECK_DIR ?= build/check_views
 VIEWS_CHECK     = VIEWS_TIMER='$(RUN_STAGE)' python3 scripts/check_views.py \
                   --views $(VIEWS_DIR) --db $(FLOW_DIR)/6_final.odb
 
-# Both models against the routed block at their corner, and both written
-# SDCs read back onto the netlist. The views are read where they stand.
+# Both models against the routed block at their corner, and every written
+# SDC read back onto the netlist. The views are read where they stand.
 check-views:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	$(VIEWS_CHECK) --work $(VIEWS_CHECK_DIR) 2>&1 | tee $(VIEWS_CHECK_DIR)/check_views.log

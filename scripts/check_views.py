@@ -343,7 +343,7 @@ def main():
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
                         help="Liberty that stands in for the corner's written one")
     parser.add_argument("--sdc", action="append", default=[],
-                        help="SDC to read back (default: both written modes)")
+                        help="SDC to read back (default: every written mode)")
     arguments = parser.parse_args()
 
     timer = os.environ.get("VIEWS_TIMER")
@@ -359,7 +359,8 @@ def main():
             print(f"VIEWS FAIL  --lib {override} names no corner ss or ff")
             return 2
         libraries[corner] = path
-    sdcs = arguments.sdc or [os.path.join(views, f"inkster_fhi_{mode}.sdc") for mode in ("func", "shift")]
+    sdcs = arguments.sdc or [os.path.join(views, f"inkster_fhi_{mode}.sdc")
+                             for mode in ("func", "shift", "capture")]
     netlist = os.path.join(views, "inkster_fhi.v")
     model_sdc = os.path.join(views, "func_model.sdc")
     spefs = {corner: os.path.join(views, f"inkster_fhi_{corner}.spef") for corner in ("ss", "ff")}
