@@ -364,8 +364,16 @@ layout is described in the implementation plan, section 6.7. The scan shift
 simulation of run so10 (``make scan-sim``) shifted 2,160 cycles through every
 chain at 100 MHz and passed.
 
-Only the functional mode and the shift mode are constrained and signed off.
-A capture mode, with ``scan_mode`` at 1 and ``scan_en`` at 0, was not timed.
+In the capture mode ``scan_mode`` is held at 1 and ``scan_en`` at 0, so
+every flop loads its functional input while every regional clock gate is
+held open by its test enable. All three clocks run at 100 MHz from the
+tester, and every port has the same 4,000 ps budget as in the shift mode.
+The tester must pulse one capture clock in each pattern. A path from one
+clock to another is then never launched and captured by the same pattern,
+so the crossings keep the bound of the functional mode without a hold
+check, and every path inside one clock is timed for setup and hold at SS
+and FF. A pattern that pulses two clocks in one capture cycle is outside
+the timed modes.
 
 6 Hand-off views
 ================
