@@ -322,47 +322,53 @@ specification, sections 6 and 7, and its budgets are those of section 4.3.
 
 The master must hold a request through any reset until its acknowledge.
 Each access is then done once and acknowledged once (interface
-specification, section 8.1). From release 1.3 this holds for a ``clk_cfg``
-reset too: an access that ``clk_core`` did before the reset, and that the
-master still presents after it, is acknowledged without being done again. A
-master that gives up an access at a ``clk_cfg`` reset must read ``STATUS``
-first after the release, since a write presented first would be taken for
-the given-up access. A ``clk_cfg`` reset also clears ``STAGE_INDEX``.
+specification, section 8.1). After a ``clk_cfg`` reset, an access that
+``clk_core`` did before the reset and that the master still presents is
+acknowledged without being done again, and any other first access is done,
+so a master that gives the cut access up loses nothing. ``STAGE_INDEX`` is
+kept through a ``clk_cfg`` reset. After a ``clk_core`` reset the master
+must stage a rule again, ``STAGE_INDEX`` included, before it commits one;
+a commit without a staged rule writes nothing and sets ``STATUS.rejected``.
 
-5 Scan
-======
+5 Scan and spare cells
+======================
+
+5.1 Scan chains
+---------------
 
 The block has 12 scan chains of SDFHx1 flops, and no chain crosses a clock.
-The chains are given in the following table, for the layout of release 1.2
-(run so10) and for that of release 1.3, whose functional ECO put four
-``clk_core`` flops into chain 7 and three ``clk_cfg`` flops into chain 10
-(make target ``eco-checks``, scan shift simulation).
+The ``clk_core`` flops are stitched by location over the whole die, region
+by region from west to east, and cut into ten chains of equal length. The
+regional gates are open in both test modes, so a chain passes from one
+region to the next. The chains of release 2.0 are given in the following
+table, with the lengths of release 1.3 for comparison.
 
-=======  ============  =============================  ===========  ===========  ===========
-Chains   Clock         Contents                       Length 1.2   Length 1.3   ``scan_out``
-                                                                                in 1.3
-=======  ============  =============================  ===========  ===========  ===========
-0 to 5   ``clk_core``  lanes 0 to 5, one per chain    1,904        1,904        true
-6, 8     ``clk_core``  other ``clk_core`` flops       231          231          complement
-7        ``clk_core``  other ``clk_core`` flops       232          236          true
-9        ``clk_core``  other ``clk_core`` flops       232          232          true
-10       ``clk_cfg``   ``clk_cfg`` flops              536          539          complement
-11       ``clk_ref``   ``clk_ref`` flops              80           80           true
-=======  ============  =============================  ===========  ===========  ===========
+=======  ============  =============================  ==============  ==============
+Chains   Clock         Contents                       Length 1.3      Length 2.0
+=======  ============  =============================  ==============  ==============
+0 to 9   ``clk_core``  ``clk_core`` flops by place    231 to 1,904    1,241 or 1,242
+10       ``clk_cfg``   ``clk_cfg`` flops              539             541
+11       ``clk_ref``   ``clk_ref`` flops              80              80
+=======  ============  =============================  ==============  ==============
 
+Chains 2 and 7 hold 1,242 flops and the other ``clk_core`` chains 1,241.
 The SDFHx1 has only an inverted output, so each stage inverts and a chain of
-odd length returns the complement of what was shifted in. The chains hold
-12,966 flops in release 1.2 and 12,973 in release 1.3. The six flops of the reset synchronizers have an asynchronous
-reset and stay out of the chains.
+odd length returns the complement of what was shifted in: chains 2, 7 and 11
+return the data shifted in, and the other nine its complement. The chains hold
+13,033 flops. The six flops of the reset synchronizers have an asynchronous
+reset and stay out of the chains, and the 55 spare flops (section 5.3) join
+no chain. The longest chain is 35% shorter than that of release 1.3, and a
+shift of every chain takes 1,242 tester cycles.
 
 ``scan_en`` selects the scan input of every flop, and ``scan_mode`` opens
 every regional clock gate through its test enable. In functional operation
 both are held at 0. In the shift mode all three clocks run at 100 MHz with
 ``scan_en`` and ``scan_mode`` at 1, and each scan port has 4,000 ps of the
 10,000 ps period outside the block, on the clock of its chain. The chain
-layout is described in the implementation plan, section 6.7. The scan shift
-simulation of run so10 (``make scan-sim``) shifted 2,160 cycles through every
-chain at 100 MHz and passed.
+layout is described in the implementation plan, section 6.7.
+
+5.2 Capture mode
+----------------
 
 In the capture mode ``scan_mode`` is held at 1 and ``scan_en`` at 0, so
 every flop loads its functional input while every regional clock gate is
@@ -375,6 +381,84 @@ check, and every path inside one clock is timed for setup and hold at SS
 and FF. A pattern that pulses two clocks in one capture cycle is outside
 the timed modes.
 
+5.3 Spare cells
+---------------
+
+The block carries 55 groups of spare cells for logic fixes in metal alone.
+Each group holds two INVx1, one INVx2, one BUFx2, one BUFx4, two NAND2x1,
+two NOR2x1, one AOI21x1, one OAI21x1, one AOI22x1, one OAI22x1, one XOR2x1
+and one SDFHx1, with a TIEHIx1 and a TIELOx1 of its own. Every input is
+tied, and every output is left open. The spare flop's clock, ``SE``, ``SI``
+and ``D`` are tied low, so it is on no clock tree and in no chain; a fix
+can connect it to a clock leaf and a chain in metal. The groups stand on
+an 11 by 5 grid, are placed and fixed at the floorplan, and reach every
+standard cell within 20 um (the farthest is 15.4 um from a group). Their
+cells are named ``spare_ROW_COLUMN_*``.
+
+The groups are given in the following table by the lower left corner of
+each, from runs/spare_groups.csv, which the floorplan stage writes.
+
+============  ==========  ==========  ==========
+Group         x (um)      y (um)      Region
+============  ==========  ==========  ==========
+spare_0_00    9.396       13.230      lane 0
+spare_0_01    32.778      13.230      lane 1
+spare_0_02    55.404      13.230      lane 1
+spare_0_03    79.488      13.230      lane 2
+spare_0_04    102.870     13.230      shared
+spare_0_05    126.252     13.230      shared
+spare_0_06    149.580     13.500      shared
+spare_0_07    172.962     13.230      lane 3
+spare_0_08    197.046     13.500      lane 4
+spare_0_09    219.672     13.230      lane 4
+spare_0_10    243.054     13.230      lane 5
+spare_1_00    9.396       38.880      lane 0
+spare_1_01    42.984      38.880      lane 1
+spare_1_02    55.404      38.880      lane 1
+spare_1_03    76.626      38.880      lane 2
+spare_1_04    102.870     38.880      shared
+spare_1_05    126.252     32.670      shared
+spare_1_06    149.580     38.880      shared
+spare_1_07    175.770     38.880      lane 3
+spare_1_08    197.046     39.150      lane 4
+spare_1_09    209.466     38.880      lane 4
+spare_1_10    243.054     38.880      lane 5
+spare_2_00    9.396       64.530      lane 0
+spare_2_01    42.984      64.530      lane 1
+spare_2_02    55.404      64.530      lane 1
+spare_2_03    76.626      64.530      lane 2
+spare_2_04    102.870     64.530      shared
+spare_2_05    148.338     64.530      shared
+spare_2_06    149.580     64.800      shared
+spare_2_07    175.770     64.530      lane 3
+spare_2_08    197.046     64.530      lane 4
+spare_2_09    209.466     64.530      lane 4
+spare_2_10    243.054     64.530      lane 5
+spare_3_00    9.396       90.450      lane 0
+spare_3_01    42.984      90.450      lane 1
+spare_3_02    55.404      90.450      lane 1
+spare_3_03    76.626      90.450      lane 2
+spare_3_04    102.870     90.450      shared
+spare_3_05    148.338     90.450      shared
+spare_3_06    149.580     90.180      shared
+spare_3_07    175.770     90.450      lane 3
+spare_3_08    197.046     90.450      lane 4
+spare_3_09    209.466     90.450      lane 4
+spare_3_10    243.054     90.450      lane 5
+spare_4_00    9.396       116.100     lane 0
+spare_4_01    32.778      116.100     lane 1
+spare_4_02    55.404      116.100     lane 1
+spare_4_03    79.488      116.100     lane 2
+spare_4_04    102.870     116.100     shared
+spare_4_05    148.338     116.100     shared
+spare_4_06    149.580     115.830     shared
+spare_4_07    172.962     115.830     lane 3
+spare_4_08    197.046     116.100     lane 4
+spare_4_09    219.672     115.830     lane 4
+spare_4_10    243.054     116.100     lane 5
+============  ==========  ==========  ==========
+
+
 6 Hand-off views
 ================
 
@@ -383,28 +467,29 @@ layout, which first builds the merged GDS (``make gds``). They are given in
 the following table with the corner or mode of each and the part of each
 that rests on estimates.
 
-=========================  ==============  =============================  ==========================
-File                       Make target     Corner or mode                 Estimates
-=========================  ==============  =============================  ==========================
-``inkster_fhi.gds``        ``make gds``,   layout                         macros are empty cells
-                           ``make views``
-``inkster_fhi.lef``        ``make views``  abstract                       none
-``inkster_fhi.v``          ``make views``  netlist with scan chains,      none
-                                           no supply ports
-``inkster_fhi_ss.lib``     ``make views``  SS, 0.63 V, 100 C, functional  paths through the macros
-``inkster_fhi_ff.lib``     ``make views``  FF, 0.77 V, 0 C, functional    paths through the macros
-``inkster_fhi_ss.spef``    ``make views``  SS                             none
-``inkster_fhi_ff.spef``    ``make views``  FF                             same wires as SS
-``inkster_fhi_func.sdc``   ``make views``  functional                     none
-``inkster_fhi_shift.sdc``  ``make views``  scan shift                     none
-=========================  ==============  =============================  ==========================
+===========================  ==============  =============================  ==========================
+File                         Make target     Corner or mode                 Estimates
+===========================  ==============  =============================  ==========================
+``inkster_fhi.gds``          ``make gds``,   layout                         macros are empty cells
+                             ``make views``
+``inkster_fhi.lef``          ``make views``  abstract                       none
+``inkster_fhi.v``            ``make views``  netlist with scan chains,      none
+                                             no supply ports
+``inkster_fhi_ss.lib``       ``make views``  SS, 0.63 V, 100 C, functional  paths through the macros
+``inkster_fhi_ff.lib``       ``make views``  FF, 0.77 V, 0 C, functional    paths through the macros
+``inkster_fhi_ss.spef``      ``make views``  SS                             none
+``inkster_fhi_ff.spef``      ``make views``  FF                             same wires as SS
+``inkster_fhi_func.sdc``     ``make views``  functional                     none
+``inkster_fhi_shift.sdc``    ``make views``  scan shift                     none
+``inkster_fhi_capture.sdc``  ``make views``  scan capture                   none
+===========================  ==============  =============================  ==========================
 
 The Liberty models carry each corner's nominal delays, without the block's
 own on-chip variation derate, so the chip applies its derate to their arcs
 as it does to any cell. The view check of ``make signoff``
 (``make check-views``) holds every input check and clock-to-output arc of
 both models within 5 ps of the timer on the routed block with its extracted
-wires, and reads both SDCs back onto the final netlist with no warning.
+wires, and reads the three SDCs back onto the final netlist with no warning.
 
 The SRAM macros have a typical timing view only. Their arcs carry a 10%
 derate at SS and FF in the block's sign-off, so every path through a macro
@@ -416,4 +501,4 @@ same way. The kit's extraction rules hold one RC corner, so both SPEF files
 carry the same wires. The model writer left out the path exceptions that
 name a ``-to`` or ``-through`` point, which may make the Liberty models
 tighter than the block. The models hold the functional mode only, and the
-shift mode is given by its SDC alone.
+shift and capture modes are given by their SDCs alone.

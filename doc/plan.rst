@@ -271,14 +271,24 @@ reset the clk_cfg side reads every setting back from clk_core and ``TB_LOAD``
 from clk_ref before it acknowledges anything. After a clk_ref reset the clk_cfg
 side writes ``TB_LOAD`` again.
 
-From release 1.3 each access to clk_core also carries the access turn, a
-clk_cfg bit that changes at each acknowledge of such an access and that a
-clk_cfg reset leaves as it is. clk_core keeps the turn of the last port
-access that it did, from ``request_valid``, and takes a write with that turn
-again as a read of its address. An access that a clk_cfg reset cut after
-clk_core did it is so acknowledged without being done twice. A clk_core
-reset clears both ends. The change is a functional ECO on the final layout
-of release 1.2 (section 10).
+Each access to clk_core also carries the access turn, a clk_cfg bit that
+changes at each acknowledge of such an access, and a mark that the access
+follows one that a clk_cfg reset cut, which every acknowledge clears, those
+of the port's own accesses included. clk_core keeps its own record of the
+last port access that it did (turn, kind, address, index and data), taken at
+``request_valid`` apart from the capture registers that the read-back
+passes. It takes an access as a repeat only when the mark is set and the
+access equals the record, and does a repeated write as a read of its
+address. A swap that a frame strobe takes drops the record, and a clk_core
+reset clears both ends. The wide compare is registered in the receiver's
+three-cycle hold window, so it adds no logic level to the clk_core path.
+
+A clk_cfg reset leaves ``STAGE_INDEX`` as it is; the port clears it while it
+sees a clk_core reset and holds a write to it, like a staging write, while
+clk_core is in reset or a reload is due. clk_core keeps a staged mark, set by
+a staging write that it takes and cleared by its reset, and a commit without
+it writes nothing and sets ``STATUS.rejected``. The interface specification,
+section 8.1, gives the outcomes.
 
 3.4 Program store
 -----------------
@@ -660,13 +670,15 @@ M7     vertical    0.544      0.544       21.6       straps, the block's supply 
 ---------------
 
 Flops are swapped to SDFHx1 after the floorplan. They are stitched after a
-first global placement, in 5 um bands walked west to east and back. Chain k
-holds lane k. The chains after the last lane, up to chain 9, share the other
-``clk_core`` flops, chain 10 holds the ``clk_cfg`` flops and chain 11 the
-``clk_ref`` flops. A synchronizer's first stage is always followed by its own
-second stage, and the reset synchronizers stay out of the chains. With six
-lanes, chains 0 to 5 hold 1,904 flops each, chains 6 to 9 hold 231 or 232,
-chain 10 holds 536 and chain 11 holds 80.
+first global placement. The ``clk_core`` flops are walked region by region
+from west to east, each region in bands of ten rows, and the walk is cut into
+ten chains of equal length, chains 0 to 9. The regional gates are open in
+both test modes, so a chain may pass from one region to the next. Chain 10
+holds the ``clk_cfg`` flops and chain 11 the ``clk_ref`` flops. A
+synchronizer's first stage is always followed by its own second stage, and
+the reset synchronizers stay out of the chains. From release 2.0, chains 0
+to 9 hold 1,241 or 1,242 flops, chain 10 holds 541 and chain 11 holds 80,
+against 1,904 flops in the longest chain of release 1.3.
 
 The ``scan_en`` tree is built by the placement repair with 25% of the slew
 limit in hand, and repaired again at global route with 10%. Both modes hold
@@ -749,12 +761,13 @@ figure is an estimate.
 9 Test and measurement
 ======================
 
-Scan uses 12 chains. With six lanes, chains 0 to 5 hold the lanes, 6 to 9
-the shared ``clk_core`` flops, 10 the ``clk_cfg`` flops and 11 the ``clk_ref`` flops, so
-that no chain crosses a clock. Flops are swapped to SDFHx1 after the floorplan
-and stitched by location after global placement. The SDFHx1 has only an
-inverted output, so each chain inverts at every stage. The reset synchronizers
-stay out of the chains.
+Scan uses 12 chains: 0 to 9 the ``clk_core`` flops by place, 10 the
+``clk_cfg`` flops and 11 the ``clk_ref`` flops, so that no chain crosses a
+clock. Flops are swapped to SDFHx1 after the floorplan and stitched by
+location after global placement (section 6.7). The SDFHx1 has only an
+inverted output, so each chain inverts at every stage. The reset
+synchronizers stay out of the chains. Three modes are timed: the functional
+mode, scan shift and scan capture (section 11.4).
 
 The targets that the sign-off tool does not measure are measured by the
 project's own scripts on the final database: SLVT share, ``clk_core``
@@ -769,10 +782,12 @@ on a copy of the RTL with one deliberate fault. The faults are kept as
 patches in tests/faults, and the sign-off configuration plants each in a
 copy of the project and names the run that must fail on it.
 
-10 Functional ECO
-=================
+10 Functional ECO of release 1.3
+================================
 
-Release 1.3 changes the RTL by a patch in eco/, which make applies to a copy
+This section records how release 1.3 was built. Release 2.0 merged the
+patch into the RTL and left the ECO stage out of the build (section 11).
+Release 1.3 changed the RTL by a patch in eco/, which make applies to a copy
 of rtl/ in build/eco/src. The copy is synthesized with the same script and
 settings as the frozen RTL. Synthesis of the changed RTL regroups logic far
 from the change: its netlist has 412 more cells, and the counts of lane
@@ -804,3 +819,70 @@ outline, clock tree and placement of the start database, with the added
 registers and the removed gate listed. The figures of the ECO are given in
 the run record of release 1.3.
 
+
+11 Release 2.0
+==============
+
+Release 2.0 is a new base, rebuilt from synthesis. Its RTL is that of
+release 1.3 with the access-turn patch merged into the source and the
+register-port changes of section 3.3. The level, clocks, ports, lane count,
+outline, macro places, trunk plan and targets are those of release 1.3, and
+the layout adds balanced scan chains, spare cells and a timed capture mode.
+Release 1.3 stays buildable from its own commit.
+
+11.1 RTL freeze
+---------------
+
+The RTL of release 2.0 is frozen. It synthesizes to 62,562 cells with
+13,039 registers, against 61,998 cells at release 1.2 and 62,424 cells with
+12,979 registers with the patch of release 1.3 merged alone. A later change of the RTL needs a
+reason from a report, a review or a failing test, and is made on this base.
+
+11.2 Register port
+------------------
+
+Release 1.3 left two hazards to the master: a write presented first after
+a clk_cfg reset could be taken for an access that the reset cut, and a
+clk_cfg reset cleared ``STAGE_INDEX``, so a held commit wrote entry 0. The
+rules of section 3.3 remove both without new hazards at a clk_core reset.
+The plan first let the one-bit turn change at every acknowledge, the port's
+own included, to mark the first access after the release. One bit wraps,
+so a swap, an ``ID`` read and the same swap would have taken the second
+swap as a repeat with no reset at all. The turn therefore keeps its rule,
+and a separate mark, set when an access is sent to clk_core and cleared by
+every acknowledge, tells the first access after a cut. The register-port
+changes add 60 registers, 55 of them the record's copy of kind, address,
+data and index.
+
+11.3 Spare cells
+----------------
+
+Fifty-five spare groups stand on an 11 by 5 grid over every region, placed
+at the floorplan at the free span nearest to each grid point and fixed
+before global placement, so that every standard cell lies within 20 um of a
+group. Each group holds two INVx1, INVx2, BUFx2, BUFx4, two NAND2x1, two
+NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1 and an SDFHx1, with its
+own TIEHIx1 and TIELOx1, 100.2 um2 in all, or 0.99% of the standard-cell
+area at the floorplan. Inputs are tied and outputs open. The spare flop's
+clock, ``SE``, ``SI`` and ``D`` are tied, so it joins no chain and no clock
+tree, and the floorplan and scan check exempts the ``spare_*`` flops by
+name while it fails any other scan flop outside a chain. The integration
+notes list the groups.
+
+The starting utilization on the same die is 53.8% without the spares and
+54.1% with them.
+
+11.4 Capture mode
+-----------------
+
+The capture mode is the tester's capture cycle: ``scan_mode`` is 1 and
+``scan_en`` is 0, every clock runs at 100 MHz from the tester, and every
+regional gate is open through its test enable. The tester pulses one capture
+clock per pattern, so a path from one clock to another is never launched and
+captured by the same pattern. Crossings keep the bound of the functional
+mode without a hold check, as in the shift mode, and paths inside each clock
+are timed in full at SS and FF. Ports are timed as in the shift mode. The
+route, finish and ECO stages time and repair the capture mode beside the
+other two. The SDFHx1 checks its ``D`` and ``SI`` inputs whatever
+``scan_en`` holds, so the capture mode times the same paths as the shift
+mode, and its slack equals that of the shift mode in this layout.
