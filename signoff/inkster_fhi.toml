@@ -216,7 +216,8 @@ fails = "bench:run/test=reset_cfg"
 patch = "tests/faults/cut_access_before_readback.patch"
 fails = "bench:run/test=reset_cfg"
 
-# The access turn, sections 6.1 and 8.1
+# The access turn and clk_core's record of the last port access, sections
+# 6.1 and 8.1
 [[fault]]
 patch = "tests/faults/turn_cleared_in_cfg_reset.patch"
 fails = "bench:run/test=reset_cfg"
@@ -226,7 +227,37 @@ patch = "tests/faults/repeat_done_again.patch"
 fails = "bench:run/test=reset_cfg"
 
 [[fault]]
-patch = "tests/faults/turn_flips_on_local.patch"
+patch = "tests/faults/turn_left_out_of_repeat.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/record_at_take.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/open_kept_at_local_ack.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/index_write_taken_as_repeat.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/record_kept_at_swap_in_reset.patch"
+fails = "bench:run/test=reset_cfg"
+
+# The arm, commit and clear checks of the clk_cfg reset sweep, each the
+# first to fail on its fault
+[[fault]]
+patch = "tests/faults/record_kept_at_swap.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/index_cleared_in_cfg_reset.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/clear_taken_as_repeat.patch"
 fails = "bench:run/test=reset_cfg"
 
 # Accesses cut by a clk_core or clk_ref reset at each stage, and accesses
@@ -244,7 +275,19 @@ patch = "tests/faults/clear_lost_in_core_reset.patch"
 fails = "bench:run/test=reset_core"
 
 [[fault]]
+patch = "tests/faults/commit_without_staged_rule.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/index_write_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
 patch = "tests/faults/lane_read_at_core_release.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/swap_ahead_of_reload.patch"
 fails = "bench:run/test=reset_core"
 
 [[fault]]
