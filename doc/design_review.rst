@@ -405,3 +405,119 @@ specified or listed, and none is changed by the ECO.
   access turn show only the first failing case of the clk_cfg sweep, a
   swap. The checks of the arms, commits and clears in that sweep were not
   seen failing on their own.
+
+5 Production respin at release 2.0
+==================================
+
+Release 2.0 merges the access-turn patch into the RTL, removes the two
+hazards that release 1.3 left to the master, and rebuilds the block from
+synthesis with balanced scan chains, spare cells and a timed capture mode
+(implementation plan, section 11). The plan of the respin was reviewed by
+working cases through it. The review found three serious faults and one
+minor one, and the plan was fixed before the RTL was changed. One more
+fault of the fixed plan was found while the RTL was written. Each row of
+the following table gives a fault, its severity, the fix and the runs and
+planted faults that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 24 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A ``STAGE_INDEX`` write served while the port still saw a clk_core
+       reset was acknowledged and then cleared, so the later commit wrote
+       entry 0.
+     - serious
+     - The index is cleared while the port sees the reset, and a write to
+       it is held like a staging write while clk_core is in reset or a
+       reload is due.
+     - bench ``reset_core`` (``STAGE_INDEX`` write inside the reset, then a
+       commit, entries 37 and 0 and word 7 of every other entry read back);
+       faults ``index_write_in_core_reset``, ``swap_ahead_of_reload``
+   * - S2
+     - A commit cut or held by a clk_core reset took the cleared index and
+       wrote seven zero words into entry 0, which went live at the next
+       swap.
+     - serious
+     - clk_core keeps a staged mark, set by a staging write that it takes
+       and cleared by its reset. A commit without it writes nothing, sets
+       ``STATUS.rejected`` and is acknowledged.
+     - bench ``reset_core`` (commit cut after each clk_cfg edge, its entry
+       and entry 0 read back); fault ``commit_without_staged_rule``
+   * - S3
+     - A repeat matched on kind, address and data alone lost new accesses:
+       (a) a cut arm, a strobe that took the swap during the reset, then a
+       new arm, which was taken as the repeat; (b) a cut commit to entry 3,
+       then ``STAGE_INDEX`` = 9 and the same ``STAGE_DATA7`` word, which
+       never wrote entry 9.
+     - serious
+     - clk_core keeps its own record of the last access with its index,
+       drops it when a strobe takes a swap, and takes an access as a repeat
+       only when it is the first after a cut access (S5).
+     - bench ``reset_cfg`` (cases a and b, the arm and commit sweeps, a new
+       write first after a cut access); faults ``record_kept_at_swap``,
+       ``record_kept_at_swap_in_reset``, ``index_write_taken_as_repeat``,
+       ``index_cleared_in_cfg_reset``, ``clear_taken_as_repeat``
+   * - S4
+     - Spare scan flops would fail the floorplan and scan check, which
+       required every scan flop on a chain and ``scan_en`` at every ``SE``
+       pin.
+     - minor
+     - The check exempts the ``spare_*`` flops by name, with the reason,
+       and still fails any other scan flop outside a chain. Its rule that
+       chain k holds lane k gave way to balance within 1%.
+     - ``make check-floorplan`` and ``make check-floorplan-bad`` (a scan
+       flop left out of a chain, an unbalanced chain, a chain across two
+       clocks, an area out of a spare group's reach), ``make scan-sim``
+   * - S5
+     - With the fixed plan, the one-bit turn changed at every acknowledge,
+       the port's own included, to mark the first access after a release.
+       The bit wraps, so a swap, an ``ID`` read and the same swap took the
+       second swap as a repeat without any reset.
+     - serious
+     - The turn keeps its rule of release 1.3, and a separate mark, set
+       when an access is sent to clk_core and cleared by every
+       acknowledge, tells the first access after a cut.
+     - bench ``reset_cfg`` (a swap given up at a clk_cfg reset, an ``ID``
+       read, then the same swap); faults ``open_kept_at_local_ack``,
+       ``turn_left_out_of_repeat``, ``record_at_take``
+
+The tests that release 1.3 listed as missing were added in the same runs.
+A clk_cfg reset asserted inside the receiver's hold window of three
+clk_core cycles after a take is run with clk_core slowed to 3.1 to 3.8 ns
+for those cases, since at its own rate the reset's flag reaches clk_core
+about ten cycles after the take; the faults ``record_at_take`` and
+``turn_left_out_of_repeat`` fail it. The arm, commit and clear checks of
+the clk_cfg sweep each fail first on a fault of their own
+(``record_kept_at_swap``, ``index_cleared_in_cfg_reset`` and
+``clear_taken_as_repeat``), and the swap presented with the clk_core
+release fails on ``swap_ahead_of_reload``. The ``FRAME_COUNT`` wrap is
+reached by the long bench run ``frame_count_wrap`` and fails on
+``frame_strobe_count_saturates``.
+
+The following points remain:
+
+* The compare of kind and ``STAGE_INDEX`` cannot be reached from the ports
+  with the cut mark in place. Only the port's own accesses change the index,
+  and their acknowledge ends the window of a repeat, and every address that
+  reaches clk_core does so for one kind only. A fault that leaves the index
+  out of the compare passes the bench; S3 (b) fails only when the mark and
+  the index compare are both broken.
+* A staging write that a clk_core reset cut or held is done after the
+  reload and marks the rule as staged, while the words staged before the
+  reset are zero. The interface specification, section 8.1, tells the
+  master to stage every word again after such a reset.
+* After two clk_cfg resets, where the second cuts an access before clk_core
+  takes it, an access equal to the earlier access that was never
+  acknowledged is taken as its repeat (interface specification, section
+  8.1).
+* The fault ``clear_taken_as_repeat`` takes every clear as a repeat, so it
+  also fails other runs than the one it aims at.
+* The capture mode times the same paths as the shift mode, since the scan
+  flop checks both of its data inputs whatever ``scan_en`` holds. It adds a
+  check of the constraints, not of new paths.

@@ -18,22 +18,3 @@ inkster_fhi,setup_slack_ns,0.030608
 inkster_fhi,synth_cells,61998
 inkster_fhi,timed_endpoints,54974
 inkster_fhi,wire_length_um,948611
-inkster_fhi_eco,bench_cycles_per_kblock,2640
-inkster_fhi_eco,bench_idle_from_ns,3033
-inkster_fhi_eco,bench_idle_to_ns,7433
-inkster_fhi_eco,bench_latency_cycles,14
-inkster_fhi_eco,bench_traffic_from_ns,15481
-inkster_fhi_eco,bench_traffic_to_ns,27881
-inkster_fhi_eco,cell_area_um2,11290.3
-inkster_fhi_eco,core_area_um2,33034.8
-inkster_fhi_eco,die_area_um2,33598.5
-inkster_fhi_eco,excepted_endpoints,616
-inkster_fhi_eco,exceptions,36
-inkster_fhi_eco,hold_slack_ns,0.00573
-inkster_fhi_eco,max_delays_ns,19.1078
-inkster_fhi_eco,period_ns,0.9697
-inkster_fhi_eco,power_mw,86.7763
-inkster_fhi_eco,setup_slack_ns,0.030628
-inkster_fhi_eco,synth_cells,62410
-inkster_fhi_eco,timed_endpoints,55002
-inkster_fhi_eco,wire_length_um,949436
