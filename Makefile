@@ -504,18 +504,22 @@ FORCE:
 # Small picture of the final layout for the README (generated, committed).
 # The cells are drawn at a fine resolution and scaled down. The trunk is
 # drawn at the final width, and only its coloured pixels, not the grey
-# outlines of that pass, are laid over the cells in one colour.
+# outlines of that pass, are laid over the cells in one colour. The spare
+# groups are marked in cyan, in the frame of the die outline.
 PICTURE_DEF   ?= $(FLOW_DIR)/6_final.def
 PICTURE_DIR   ?= build/picture
 PICTURE_PNG   ?= doc/layout.png
 PICTURE_WIDTH := 600
 
-picture: flow/image.tcl
+picture: flow/image.tcl scripts/picture_spares.py
 	@mkdir -p $(PICTURE_DIR)
 	IMAGE_DEF=$(PICTURE_DEF) IMAGE_PNG=$(PICTURE_DIR)/cells.png IMAGE_RESOLUTION=0.2 \
 	  IMAGE_TRUNK_PNG=$(PICTURE_DIR)/trunk.png IMAGE_TRUNK_WIDTH=$(PICTURE_WIDTH) \
-	  $(DRAW_IMAGE) > $(PICTURE_DIR)/picture.log 2>&1
-	magick $(PICTURE_DIR)/cells.png -resize $(PICTURE_WIDTH)x \
+	  IMAGE_FRAME_PNG=$(PICTURE_DIR)/frame.png $(DRAW_IMAGE) > $(PICTURE_DIR)/picture.log 2>&1
+	python3 scripts/picture_spares.py --def $(PICTURE_DEF) \
+	  --frame $$(magick $(PICTURE_DIR)/frame.png -format '%@' info:) > $(PICTURE_DIR)/spares.mvg
+	magick $(PICTURE_DIR)/cells.png -fill '#00e0ff' -stroke none -draw "$$(cat $(PICTURE_DIR)/spares.mvg)" \
+	  -resize $(PICTURE_WIDTH)x \
 	  \( +clone -fill '#ffe000' -colorize 100 \) \
 	  \( $(PICTURE_DIR)/trunk.png -colorspace HSL -channel G -separate +channel \
 	     -threshold 30% -morphology Dilate Square:1 \) \

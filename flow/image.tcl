@@ -67,3 +67,16 @@ if {[info exists ::env(IMAGE_TRUNK_PNG)]} {
     -display_option {Blockages/* false} \
     $::env(IMAGE_TRUNK_PNG)
 }
+
+# Die outline alone
+# Drawn at the resolution of the cells, it gives the frame in which the
+# spare groups are marked over the cells.
+if {[info exists ::env(IMAGE_FRAME_PNG)]} {
+  save_image -resolution $resolution \
+    -display_option {Nets/* false} \
+    -display_option {Instances/* false} \
+    -display_option {Misc/Regions false} \
+    -display_option [list "Misc/Scale bar" false] \
+    -display_option {Blockages/* false} \
+    $::env(IMAGE_FRAME_PNG)
+}
