@@ -558,16 +558,20 @@ check-views:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	$(VIEWS_CHECK) --work $(VIEWS_CHECK_DIR) 2>&1 | tee $(VIEWS_CHECK_DIR)/check_views.log
 
-# A setup arc of cfg_wdata[7] moved by 20 ps in the SS model, and an SDC
-# naming a missing port and register, must both fail
+# A setup arc of cfg_wdata[7] moved by 20 ps in the SS model, the FF
+# model's tx_valid[0] pin capacitance raised to 20 fF, and an SDC naming a
+# missing port and register must all fail
 check-views-bad:
 	@mkdir -p $(VIEWS_CHECK_DIR)/cases
 	python3 tests/cases/views_arc_moved.py $(VIEWS_DIR)/inkster_fhi_ss.lib $(VIEWS_CHECK_DIR)/cases/inkster_fhi_ss.lib
+	python3 tests/cases/views_pin_cap.py $(VIEWS_DIR)/inkster_fhi_ff.lib $(VIEWS_CHECK_DIR)/cases/inkster_fhi_ff.lib
 	@status=0; $(VIEWS_CHECK) --work $(VIEWS_CHECK_DIR)/cases --lib ss=$(VIEWS_CHECK_DIR)/cases/inkster_fhi_ss.lib \
+	  --lib ff=$(VIEWS_CHECK_DIR)/cases/inkster_fhi_ff.lib \
 	  --sdc tests/cases/views_unmatched.sdc > $(VIEWS_CHECK_DIR)/cases/check_views_bad.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "check_views ended with $$status on the bad views"; exit 1; fi
 	@grep 'FAIL' $(VIEWS_CHECK_DIR)/cases/check_views_bad.log
 	@grep -q '^ss  *cfg_wdata  *setup .* cfg_wdata\[7\] rise  *FAIL' $(VIEWS_CHECK_DIR)/cases/check_views_bad.log
+	@grep -q '^ff  *tx_valid  *late .* tx_valid\[0\] [a-z]*  *FAIL' $(VIEWS_CHECK_DIR)/cases/check_views_bad.log
 	@grep -q '^SDC FAIL views_unmatched.sdc: .*tx_enable' $(VIEWS_CHECK_DIR)/cases/check_views_bad.log
 	@grep -q '^SDC FAIL views_unmatched.sdc: .*rx_word_q' $(VIEWS_CHECK_DIR)/cases/check_views_bad.log
 	@echo "check_views failed the bad views as expected"

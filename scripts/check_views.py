@@ -181,7 +181,8 @@ def port_pins(library_group):
 
 
 def liberty_arcs(path):
-    """Tables by pin, check and data edge, with the pin's related clock."""
+    """Tables by pin, check and data edge, with the pin's related clock, and
+    the capacitance of each output pin."""
     with open(path) as handle:
         root = parse_groups(tokenize(handle.read()))
     libraries = [group for group in root[3] if group[0] == "library"]
@@ -192,10 +193,16 @@ def liberty_arcs(path):
         raise Unchecked(f"{path} is not in ps and fF")
     templates = read_templates(library)
     arcs = {}
+    pin_caps = {}
+    outputs = {name for name, direction, clock in PORT_GROUPS if direction == "out"}
     for pin, group in port_pins(library).items():
         base = pin.split("[")[0]
         if base not in {name for name, direction, clock in PORT_GROUPS}:
             continue
+        if base in outputs:
+            if "capacitance" not in group[2]:
+                raise Unchecked(f"output pin {pin} has no capacitance")
+            pin_caps[pin] = numbers(group[2]["capacitance"])[0]
         for timing in [child for child in group[3] if child[0] == "timing"]:
             attributes = timing[2]
             timing_type = attributes.get("timing_type")
@@ -217,7 +224,7 @@ def liberty_arcs(path):
                 if key in arcs:
                     raise Unchecked(f"{pin} has two {check} arcs for a {edge} edge")
                 arcs[key] = (related, tables[kind])
-    return arcs
+    return arcs, pin_caps
 
 
 # ---------------------------------------------------------------------------
@@ -265,7 +272,7 @@ def timer_figures(path):
 # ---------------------------------------------------------------------------
 # Comparison
 # ---------------------------------------------------------------------------
-def table_point(port, direction, edge, clock, slews, loads, clock_slews):
+def table_point(port, direction, edge, clock, slews, loads, clock_slews, pin_caps):
     if clock not in clock_slews:
         raise Unchecked(f"no slew at clock port {clock}")
     if direction == "in":
@@ -275,11 +282,15 @@ def table_point(port, direction, edge, clock, slews, loads, clock_slews):
                 "constrained_pin_transition": slews[port][edge]}
     if port not in loads:
         raise Unchecked(f"no load at {port}")
+    if port not in pin_caps:
+        raise Unchecked(f"no capacitance of output pin {port} in the Liberty")
+    # The chip's timer drives the port's load and the model pin's own
+    # capacitance, which stands for the block's wire up to the port
     return {"input_net_transition": clock_slews[clock],
-            "total_output_net_capacitance": loads[port]}
+            "total_output_net_capacitance": loads[port] + pin_caps[port]}
 
 
-def compare_group(corner, name, direction, clock, check, timer_check, arcs, timer):
+def compare_group(corner, name, direction, clock, check, timer_check, arcs, pin_caps, timer):
     """Table row and problems of one port group and check."""
     slews, loads, clock_slews, figures = timer
     worse = WORSE[check]
@@ -304,7 +315,8 @@ def compare_group(corner, name, direction, clock, check, timer_check, arcs, time
             if figure is None:
                 problems.append(f"{port} {edge} has an arc and no timed path")
                 continue
-            value = lookup(table, table_point(port, direction, edge, clock, slews, loads, clock_slews))
+            value = lookup(table, table_point(port, direction, edge, clock, slews, loads, clock_slews,
+                                              pin_caps))
             compared += 1
             library_worst = value if library_worst is None else worse(library_worst, value)
             timer_worst = figure if timer_worst is None else worse(timer_worst, figure)
@@ -321,11 +333,12 @@ def compare_group(corner, name, direction, clock, check, timer_check, arcs, time
     return row, problems
 
 
-def compare_corner(corner, arcs, timer, out):
+def compare_corner(corner, arcs, pin_caps, timer, out):
     misses = 0
     for name, direction, clock in PORT_GROUPS:
         for check in CHECKS[direction]:
-            row, problems = compare_group(corner, name, direction, clock, check, check, arcs, timer)
+            row, problems = compare_group(corner, name, direction, clock, check, check, arcs, pin_caps,
+                                          timer)
             out.write(f"{row}{'FAIL' if problems else 'PASS'}\n")
             for problem in problems[:10]:
                 out.write(f"      FAIL {name} {check}: {problem}\n")
@@ -394,9 +407,9 @@ def main():
                 raise Unchecked(f"the timer session ended with {status} (see {log_path})")
             if not os.path.isfile(figures_path):
                 raise Unchecked(f"the timer session wrote no figures (see {log_path})")
-            arcs = liberty_arcs(libraries[corner])
+            arcs, pin_caps = liberty_arcs(libraries[corner])
             figures = timer_figures(figures_path)
-            misses += compare_corner(corner, arcs, figures, out)
+            misses += compare_corner(corner, arcs, pin_caps, figures, out)
         except Unchecked as reason:
             out.write(f"{corner:<4}FAIL  not checked: {reason}\n")
             unchecked += 1
