@@ -5,16 +5,16 @@ inkster_fhi,bench_idle_to_ns,7433
 inkster_fhi,bench_latency_cycles,14
 inkster_fhi,bench_traffic_from_ns,15481
 inkster_fhi,bench_traffic_to_ns,27881
-inkster_fhi,cell_area_um2,11279.8
+inkster_fhi,cell_area_um2,11487.8
 inkster_fhi,core_area_um2,33034.8
 inkster_fhi,die_area_um2,33598.5
-inkster_fhi,excepted_endpoints,608
-inkster_fhi,exceptions,36
-inkster_fhi,hold_slack_ns,0.005724
+inkster_fhi,excepted_endpoints,930
+inkster_fhi,exceptions,52
+inkster_fhi,hold_slack_ns,0.007579
 inkster_fhi,max_delays_ns,19.1078
 inkster_fhi,period_ns,0.9697
-inkster_fhi,power_mw,86.7712
-inkster_fhi,setup_slack_ns,0.030608
-inkster_fhi,synth_cells,61998
-inkster_fhi,timed_endpoints,54974
-inkster_fhi,wire_length_um,948611
+inkster_fhi,power_mw,87.1968
+inkster_fhi,setup_slack_ns,0.030941
+inkster_fhi,synth_cells,62548
+inkster_fhi,timed_endpoints,82863
+inkster_fhi,wire_length_um,1.0215e+06
