@@ -862,15 +862,15 @@ at the floorplan at the free span nearest to each grid point and fixed
 before global placement, so that every standard cell lies within 20 um of a
 group. Each group holds two INVx1, INVx2, BUFx2, BUFx4, two NAND2x1, two
 NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1 and an SDFHx1, with its
-own TIEHIx1 and TIELOx1, 100.2 um2 in all, or 0.99% of the standard-cell
-area at the floorplan. Inputs are tied and outputs open. The spare flop's
+own TIEHIx1 and TIELOx1, 100.2 um2 in all, or 0.98% of the 10,188 um2 of
+standard cells at the floorplan of run so18. Inputs are tied and outputs open. The spare flop's
 clock, ``SE``, ``SI`` and ``D`` are tied, so it joins no chain and no clock
 tree, and the floorplan and scan check exempts the ``spare_*`` flops by
 name while it fails any other scan flop outside a chain. The integration
 notes list the groups.
 
-The starting utilization on the same die is 53.8% without the spares and
-54.1% with them.
+The starting utilization on the same die is 53.9% without the spares and
+54.2% with them (run so18; the floorplan stage and ``make check-floorplan``).
 
 11.4 Capture mode
 -----------------

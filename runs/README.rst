@@ -42,6 +42,8 @@ M5 straps across macros     finish, ECO  +44.7     0         +11.6     0        
 1.3 record, so15            ECO, finish  +25.4     0         +6.8      0         0      19,059 um2, 58%
 1.3 release, so16           ECO, finish  +25.4     0         +6.8      0         0      19,059 um2, 58%
 2.0 scan chains, spares     finish       +26.8     0         +10.5     0         0      19,248 um2, 58%
+2.0 record, so18            finish       +24.6     0         +9.9      0         0      19,257 um2, 58%
+2.0 release, so19           finish       +24.6     0         +9.9      0         0      19,257 um2, 58%
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
 The records beside this table give the cause and fix of each change. The
@@ -56,6 +58,11 @@ of so9; its record is "Release 1.1.1". The runs so12 and so14 of release
 1.2 built it again unchanged; their record is "Release 1.2: bench gaps
 closed". The row headed 1.3 is the functional ECO on that layout, whose
 figures the record run so15 and the release run so16 repeat; its record is
-"Release 1.3: functional ECO of the access turn". The row headed 2.0 is
+"Release 1.3: functional ECO of the access turn". The row "2.0 scan chains, spares" is
 the layout with balanced scan chains and spare cells; its record is
-"Release 2.0: balanced scan chains and spares".
+"Release 2.0: balanced scan chains and spares". The rows of the record run so18
+and the release run so19 are the final layout of release 2.0, with the
+register-port RTL; their record is "Release 2.0: production respin",
+which also gives the sign-off command's slacks of that layout (+30.9 ps
+of setup at SS, +7.6 ps of hold at FF). The record run so17 built the
+same layout and is described there.
