@@ -490,6 +490,12 @@ as it does to any cell. The view check of ``make signoff``
 (``make check-views``) holds every input check and clock-to-output arc of
 both models within 5 ps of the timer on the routed block with its extracted
 wires, and reads the three SDCs back onto the final netlist with no warning.
+Each output pin of the models carries the block's own wire up to the port
+as its pin capacitance (0.07 to 1.84 fF over the 483 outputs of the SS
+model of run so18, 1.78 fF at ``tx_valid[0]``, whose driver stands far
+from its pin), and the chip's timer adds it to the load on the port's
+net; the check reads the output tables at the port's load plus that
+capacitance, as the chip's timer does.
 
 The SRAM macros have a typical timing view only. Their arcs carry a 10%
 derate at SS and FF in the block's sign-off, so every path through a macro
