@@ -17,6 +17,10 @@ VIEWER      := openroad
 # Synthesis script, output folder and optional lane count
 SYNTHESIZE   = $(SYNTHESIS) tools/synth.tcl
 
+# The same script run from folder $(1), whose rtl/ and constraints/ it reads,
+# into output folder $(2), both given from the repository root
+SYNTHESIZE_IN = cd $(1) && $(SYNTHESIS) $(CURDIR)/tools/synth.tcl $(CURDIR)/$(2)
+
 # One layout stage script, with the settings taken from flow/settings.tcl
 RUN_STAGE    = $(ROUTER) -exit
 
