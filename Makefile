@@ -177,6 +177,47 @@ eco: $(FINAL_ODB)
 	if [ $$status -ne 1 ]; then echo "eco: timing still misses after $(ECO_ROUNDS) rounds"; exit 1; fi
 
 # ---------------------------------------------------------------------------
+# Release 2.1: the fix in metal on the release 2.0 base
+# ---------------------------------------------------------------------------
+# The patches in eco/ are applied to a copy of rtl/ in build/eco/src, which
+# the same synthesis script and settings take to a netlist of their own, the
+# reference of the ECO design's equivalence. The layout ECO starts from the
+# final database of the frozen design and changes only wires and vias.
+ECO_DIR       := build/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/inkster_fhi.v
+ECO_RTL        = $(addprefix $(ECO_SRC)/,$(RTL))
+
+.PHONY: eco-rtl eco-synth
+
+$(ECO_DIR)/rtl.md5: $(RTL) $(ECO_PATCHES) FORCE
+	$(stamp)
+
+eco-rtl: $(ECO_SRC)/rtl.done
+
+$(ECO_SRC)/rtl.done: $(ECO_DIR)/rtl.md5
+	rm -rf $(ECO_SRC)/rtl $@
+	mkdir -p $(ECO_SRC)
+	cp -r rtl $(ECO_SRC)/rtl
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_SYNTH_DIR)/inputs.md5: $(ECO_DIR)/rtl.md5 tools/synth.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5 $(ECO_SRC)/rtl.done
+	rm -rf $(ECO_SRC)/constraints
+	cp -r constraints $(ECO_SRC)/constraints
+	($(call SYNTHESIZE_IN,$(ECO_SRC),$(ECO_SYNTH_DIR)) $(NUM_LANES)) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	@cat $(ECO_SYNTH_DIR)/counts.txt
+
+# ---------------------------------------------------------------------------
 # GDS and hand-off views
 # ---------------------------------------------------------------------------
 PYTHON   ?= $(or $(PYTHON_EXE),python3)
