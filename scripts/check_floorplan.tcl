@@ -369,13 +369,29 @@ proc clock_source {inst} {
   return none
 }
 
+# Spares that a fix in metal uses, one name a line in CHECK_USED_SPARES.
+# A used spare flop is held to the rules of every other scan flop.
+set used_spares [dict create]
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+  set channel [open $::env(CHECK_USED_SPARES) r]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {[$block findInst $name] eq "NULL"} {
+      fail "used spare $name is not in the design"
+    } else {
+      dict set used_spares $name 1
+    }
+  }
+  close $channel
+  puts "spares: [dict size $used_spares] used by a fix in metal"
+}
+
 set scan_flops  {}
 set spare_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]]} {
     lappend spare_flops $inst
   } else {
     lappend scan_flops $inst
@@ -499,13 +515,13 @@ foreach inst $spare_flops {
 }
 puts "scan: [llength $spare_flops] spare flops (spare_*) exempt from the chains, as spares for logic fixes in metal"
 
-# Every SE pin but the spares' is driven from scan_en through buffers only
+# Every SE pin but the unused spares' is driven from scan_en through buffers only
 set se_pins 0
 set scan_en [$block findBTerm scan_en]
 if {$scan_en ne "NULL" && [$scan_en getNet] ne "NULL"} {
   foreach load [loads_through_buffers [$scan_en getNet]] {
     if {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SE"
-        && ![string match spare_* [[$load getInst] getName]]} {
+        && [[$load getInst] getName] ni [lmap inst $spare_flops {$inst getName}]} {
       incr se_pins
     }
   }
@@ -525,6 +541,27 @@ foreach inst [$block getInsts] {
     dict set spare_groups $group $name $inst
   } elseif {[string match spare_* [$inst getName]]} {
     fail "spare cell [$inst getName] belongs to no group"
+  }
+}
+
+# A spare drives logic exactly when a fix lists it as used
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set drives 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"
+        && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      set drives 1
+    }
+  }
+  set used [dict exists $used_spares [$inst getName]]
+  if {$drives && !$used} {
+    fail "spare cell [$inst getName] drives logic but is not listed as used"
+  } elseif {$used && !$drives} {
+    fail "used spare [$inst getName] drives nothing"
   }
 }
 set spare_boxes {}
