@@ -886,3 +886,88 @@ route, finish and ECO stages time and repair the capture mode beside the
 other two. The SDFHx1 checks its ``D`` and ``SI`` inputs whatever
 ``scan_en`` holds, so the capture mode times the same paths as the shift
 mode, and its slack equals that of the shift mode in this layout.
+
+
+12 Release 2.1: fix in metal
+============================
+
+Release 2.1 is a change in metal alone on the final database of release
+2.0, as it would be made to wafers held before the metal layers. Every
+cell, its place and the fill stay as they are. Only wires and vias change,
+and the new logic is built from the spare groups of section 11.3. Release
+2.0 stays the frozen design: its RTL, scripts and database are rebuilt
+unchanged, and its final DEF and GDS must equal those of the release 2.0
+build (``make frozen-checksums``, with the GDS time stamps set aside).
+
+12.1 Function
+-------------
+
+``COMMAND`` bit 4 clears ``LANE_BLOCKS``, ``LANE_GEARBOX``, ``LANE_LOCKLOSS``
+and ``LANE_HITS`` of every lane whose clock runs, in the one clk_core cycle
+of ``program_request``, and an event in that cycle is not counted. A parked
+lane keeps its counts, because its clock is stopped. The clear is decoded
+from the command address and data bit 4 without the write qualifier, which
+the repeat of section 3.3 turns off, so a clear cut by a clk_cfg reset and
+presented again clears again. ``ID`` [7:0] is the metal revision, 1 for
+release 2.1. The change is the patch eco/counter_clear.patch, which make
+applies to a copy of rtl/ in build/eco/src, and the interface specification
+gives every outcome.
+
+12.2 Rewiring
+-------------
+
+No tool computes the patch, and synthesis of the patched RTL regroups logic
+far from the change, so its netlist serves only as the reference of the
+equivalence proof. scripts/metal_fix_plan.py reads the final netlist and
+DEF of release 2.0, finds the nets and spare cells by query and by place,
+and writes the pin connections. flow/metal_fix.tcl makes them on the final
+database, checks that no cell was added, removed, moved or resized, and
+routes again only the nets whose pins change.
+
+Each counter flop of lane k takes the lane reset through its next-state
+logic, from a buffer tree of both polarities that also feeds the lane's
+other units. Every gate that reads the reset feeds counter flops only or
+other flops only, which the script checks. The rewiring gives the counter
+gates the lane reset OR the clear without adding a stage to the reset path.
+
+1. The clear is decoded in the shared column by a NOR2 of the inverted
+   ``program_request`` and ``request_data[4]`` and a NAND2 with the inverted
+   ``request_address[4]``. A BUFx4 next to it drives the lanes on the left
+   and a second BUFx4 at x = 149 um drives those on the right.
+2. A branch of the tree that feeds counter gates alone is moved as a whole:
+   its driver's input goes to the new reset of the same polarity.
+3. Where a net feeds both, the smaller group moves. Other pins go to a copy
+   of the branch driver, taken from a spare of the same kind on the same
+   input, after which the branch moves as a whole. Counter pins go to the
+   new reset directly.
+4. Each new reset net comes from one gate on the nearest net of the old
+   reset above it with the other polarity: reset | clear as NAND2(reset_n,
+   clear_n), and its complement as NOR2(reset, clear) with a local inverter
+   of the clear.
+
+The read data register holds the complement of ``cfg_rdata``. The one net
+that feeds the next state of every set bit of ``ID`` [31:16] and of no
+clear one is the qualified ID read term, low exactly when the register
+takes the acknowledged local read of ``ID``. Bit 0's old next state ANDed
+with it, as a NAND2 and an inverter, gives the 1 only with that read.
+
+12.3 Spares used and masks changed
+----------------------------------
+
+The fix uses 36 spare cells from 14 groups and connects 129 pins. The
+layout stage routes 89 nets again, and the detailed router moves a further
+195 neighbours to clear its own violations (284 nets in the frozen check).
+Every cell and the clock tree are unchanged. The rerouted wires use M2 to
+M7, and the vias onto the moved pins land on M1, so the masks of M1 to M7
+and V1 to V6 change. Routing the fix below M7 was tried: the router then
+routes again every net with wire on M7 (7,603 nets), so no layer is held.
+The integration notes list the spares used and those left.
+
+12.4 Timing
+-----------
+
+The direct clear path meets timing at SS, so no spare flop is used and the
+scan chains are those of release 2.0. The worst clear path ends at lane 2's
+counters with 82 ps of slack, and the worst lane reset path at lane 2 with
+33 ps, against 134 ps for that path in release 2.0. The figures of record
+are in the run record of release 2.1.

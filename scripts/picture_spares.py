@@ -5,7 +5,8 @@
 """Print ImageMagick draw primitives that mark each spare group of a DEF.
 
 The frame is the bounding box of the die outline in a pass of the picture,
-given as WxH+X+Y, in the pixels of that pass.
+given as WxH+X+Y, in the pixels of that pass. With --used, only the groups
+that hold a listed spare are marked, or with --unused only the others.
 """
 import argparse
 import re
@@ -18,6 +19,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--frame", required=True)
     parser.add_argument("--pad", type=int, default=4)
+    parser.add_argument("--used", help="file of used spare names, one a line")
+    parser.add_argument("--unused", action="store_true", help="mark the groups with no used spare")
     args = parser.parse_args()
 
     frame = re.fullmatch(r"(\d+)x(\d+)\+(\d+)\+(\d+)", args.frame)
@@ -39,6 +42,17 @@ def main():
         corners[match.group(1)].append((int(match.group(2)), int(match.group(3))))
     if not corners:
         sys.exit(f"picture_spares: no fixed spare cells in {args.def_file}")
+
+    used_groups = set()
+    if args.used:
+        for name in open(args.used).read().split():
+            match = re.match(r"(spare_\d+_\d+)_", name)
+            if not match or match.group(1) not in corners:
+                sys.exit(f"picture_spares: used spare {name} is in no group of {args.def_file}")
+            used_groups.add(match.group(1))
+    if args.used or args.unused:
+        corners = {group: cells for group, cells in corners.items()
+                   if (group in used_groups) != args.unused}
 
     row = int(0.270 * int(units.group(1)))
     for group in sorted(corners):
