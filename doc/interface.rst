@@ -9,8 +9,12 @@ Inkster-FHI interface specification
 Inkster-FHI (level and top module ``inkster_fhi``) carries ``NUM_LANES`` fronthaul
 lanes from the receive lane PHYs to the transmit lane PHYs. This document gives
 everything that is seen at the ports and registers. The internal structure is in
-the implementation plan (doc/plan.rst). Numbers given here are binding for the
-testbench and the reference model.
+the implementation plan. Numbers given here are binding for the testbench and the
+reference model.
+
+The document describes release 2.1, a fix in metal on release 2.0 that adds the
+counter clear (section 6.4) and the metal revision in ``ID``. Section 9 lists
+where release 2.0 differs.
 
 1 Ports
 =======
@@ -374,8 +378,9 @@ A lane that wakes accepts words again at most 64 cycles after the write's
 acknowledge, and behaves as after reset: it hunts for lock, the delay line is
 empty (blocks not taken since the wake leave as ``FILL``), its scrambler state
 is zero, and its rule chain restarts at its head in the active bank. Its
-counters are kept. Settings written while a lane is parked are applied from
-the first block after the wake, with no step.
+counters are kept, also through a counter clear while it is parked. Settings
+written while a lane is parked are applied from the first block after the wake,
+with no step.
 
 The lanes that the reload after a ``clk_core`` reset wakes (section 8) all wake
 in the same ``clk_core`` cycle. Lanes with equal settings and equal received
@@ -405,7 +410,8 @@ The master holds ``cfg_req`` high with ``cfg_write``, ``cfg_addr`` and
 is high for one cycle and carries ``cfg_rdata`` for a read. A cycle in which
 ``cfg_ack`` is high never starts an access, so the master may keep ``cfg_req``
 high and present the next access in the following cycle. Accesses are done
-one at a time, in order. ``cfg_rdata`` is 0 outside ``cfg_ack``.
+one at a time, in order. ``cfg_rdata`` is 0 outside ``cfg_ack``, whatever
+``cfg_addr`` holds.
 
 A write is acknowledged once the register that it targets holds it. For a lane
 register this is the clk_core copy, and for ``TB_LOAD`` the clk_ref copy. A
@@ -414,12 +420,13 @@ and the acknowledge. An unmapped address reads 0 and ignores writes, and is
 acknowledged. Reserved bits read 0.
 
 Each access is done once and acknowledged once, also when a reset meets it,
-provided the master holds the request until its acknowledge. The exception
-is an access that a ``clk_cfg`` reset cut after clk_core did it, when a frame
-strobe takes an armed swap before the access is presented again. A master
-that gives an access up at a ``clk_cfg`` reset may start with any access
-after the release. Section 8.1 gives the outcome of each reset for an access
-at each stage.
+provided the master holds the request until its acknowledge. There are two
+exceptions. An access that a ``clk_cfg`` reset cut after clk_core did it is
+done again when a frame strobe takes an armed swap before the access is
+presented again, and a counter clear that such a reset cut clears again when
+it is presented again. A master that gives an access up at a ``clk_cfg``
+reset may start with any access after the release. Section 8.1 gives the
+outcome of each reset for an access at each stage.
 
 6.2 Register map
 ----------------
@@ -430,14 +437,15 @@ words.
 ==========  ===============  ====  ===========  ==================================================
 Address     Name             Type  Reset        Fields
 ==========  ===============  ====  ===========  ==================================================
-0x0000      ``ID``           RO    0x494B_0N00  [31:16] 0x494B, [15:8] NUM_LANES, [7:0] 0
+0x0000      ``ID``           RO    0x494B_0N01  [31:16] 0x494B, [15:8] NUM_LANES,
+                                                [7:0] metal revision, 1
 0x0001      ``STATUS``       RO    see fields   [0] active bank (0 is A), [1] swap armed,
                                                 [2] staging or commit write rejected (sticky),
                                                 [3] core ready, [4] timebase ready,
                                                 [5] shared clock stopped
 0x0002      ``COMMAND``      WO    −            write 1 to: [0] swap now, [1] arm swap at the next
                                                 frame strobe, [2] disarm, [3] clear the rejected
-                                                flag. Reads 0.
+                                                flag, [4] clear the lane counters. Reads 0.
 0x0003      ``TB_LOAD``      RW    0            [20:0] count loaded by ``ref_sync``
 0x0004      ``FRAME_COUNT``  RO    0            [15:0] frame strobes since clk_cfg reset, wrapping
 0x0008      ``STAGE_INDEX``  RW    0            [5:0] rule index for commit and read-back
@@ -447,6 +455,9 @@ Address     Name             Type  Reset        Fields
 0x0018+i    ``RULE_DATAi``   RO    −            i = 0 to 7: word i of entry ``STAGE_INDEX`` of the
                                                 inactive bank
 ==========  ===============  ====  ===========  ==================================================
+
+The metal revision tells the parts of one mask set apart. It is 1 for release
+2.1 and reads in the acknowledge of an ``ID`` read alone, like every other bit.
 
 ``STATUS.core ready`` is 1 when the clk_core domain is out of reset and its
 copy of the settings is loaded. ``STATUS.timebase ready`` is the same for
@@ -470,9 +481,9 @@ Offset      Name               Type  Reset  Fields
 0xC         ``LANE_HITS``      RO    0      [31:0] impairment hits, wrapping
 ==========  =================  ====  =====  ==================================================
 
-The counters are cleared only by a clk_core reset. Each counts its event
-within 16 clk_core cycles of the cycle in which ``rx_valid`` sampled the word
-that caused it.
+The counters are cleared by a clk_core reset and by the counter clear
+(section 6.4). Each counts its event within 16 clk_core cycles of the cycle in
+which ``rx_valid`` sampled the word that caused it.
 
 6.3 Program banks and swap
 --------------------------
@@ -494,6 +505,28 @@ A swap makes the inactive bank active. ``COMMAND.swap now`` swaps at once, and
 swap now) or taken (armed) in a cycle with no program write. It flushes every
 lane's rules and restarts each chain at its head.
 
+6.4 Counter clear
+-----------------
+
+A write of ``COMMAND`` with bit 4 set clears ``LANE_BLOCKS``,
+``LANE_GEARBOX``, ``LANE_LOCKLOSS`` and ``LANE_HITS`` of every lane whose clock
+runs, all in the same clk_core cycle. That cycle is the one in which clk_core
+takes the command. It lies between the request and the acknowledge, and the
+write is acknowledged after it. An event that would be counted in that cycle
+is not counted, and every later event counts from 0. Given the 16-cycle bound
+of section 6.2, an event whose word ``rx_valid`` sampled more than 16 cycles
+before the request is cleared, and one whose word was sampled after the
+acknowledge is counted. Either can happen to an event in between.
+
+A parked lane's clock is stopped, so the lane keeps its counts through a
+clear. This holds for a lane whose ``LANE_STATUS.parked`` reads 1 before the
+clear is requested. A master that wants such a lane cleared wakes it first:
+a lane whose wake was acknowledged before the clear is requested is cleared.
+
+Bit 4 may be written alone or with the other command bits, and each bit then
+acts as it does alone. Section 7 gives the one outcome in which they meet, and
+section 8.1 the clear's exception to the repeat rule.
+
 7 Where requests meet
 =====================
 
@@ -511,7 +544,20 @@ Commit write, then swap now                   The port orders them. The commit i
 Swap now while armed                          One swap, at once. The armed state ends.
 Several ``COMMAND`` bits in one write         Swap now wins over arm and ends the armed
                                               state. Disarm wins over arm. Clear of the
-                                              rejected flag acts beside either.
+                                              rejected flag acts beside either, and the
+                                              counter clear beside any of them.
+Counter clear and swap now in one write       The counters clear in the cycle in which
+(``COMMAND`` = 0x11)                          clk_core takes the command, and the lanes
+                                              flush their rules one cycle later. Each
+                                              lane's ``LANE_HITS`` can therefore count a
+                                              hit of the old program on a block that
+                                              reaches the impairment in the clear's cycle
+                                              or the next. A lane takes its blocks at
+                                              least two cycles apart, so this is one hit
+                                              at most.
+Counter clear while a counter counts          The event that would be counted in the
+                                              clear's cycle is lost (section 6.4).
+Counter clear while a lane is parked          The parked lane keeps its counts.
 Arm while armed, disarm while not armed       No effect.
 Frame strobe while armed, with a commit       The swap waits for the cycle after the macro
 in its macro write cycle                      write. The commit was acknowledged before the
@@ -603,8 +649,9 @@ Reset            Stage         Outcome
                                the access is done after the release and the read-back. If
                                clk_core did it, the access presented again is a repeat (below)
                                and is acknowledged without being done again, unless a frame
-                               strobe took an armed swap in between. A ``TB_LOAD`` write is
-                               written again, which leaves the clk_ref copy as it was.
+                               strobe took an armed swap in between. A counter clear in it
+                               clears again. A ``TB_LOAD`` write is written again, which
+                               leaves the clk_ref copy as it was.
 ``rst_cfg_n``    acknowledged  Done before the reset. An acknowledge that rose at the last
                                clk_cfg edge before the reset took effect is still high in the
                                reset's first cycle and counts as given before the reset. The
@@ -617,9 +664,10 @@ Reset            Stage         Outcome
 ``rst_core_n``   sent          The port sees the reset (section 8), drops the transfer and sends
                                it again after the reload. It is done once, on the state that
                                the reset left. A swap makes bank B active, an arm arms, a clear
-                               of ``STATUS.rejected`` finds it clear, and a commit finds no
-                               staged rule, so it writes nothing, sets ``STATUS.rejected`` and
-                               is acknowledged. What clk_core did with the access before the
+                               of ``STATUS.rejected`` finds it clear, a counter clear finds the
+                               counters cleared by the reset, and a commit finds no staged
+                               rule, so it writes nothing, sets ``STATUS.rejected`` and is
+                               acknowledged. What clk_core did with the access before the
                                reset is undone by the reset, except that the program banks keep
                                their contents. A commit that clk_core did before the reset
                                therefore stays in its entry.
@@ -654,6 +702,12 @@ when all of the following hold, and does every other access:
 A repeated write is done as a read of its address, which changes nothing,
 and acknowledged. A repeated read is done like any read.
 
+The counter clear is the one exception to this rule. A clear means something
+only at the time of its acknowledge, so a write of ``COMMAND`` with bit 4 set
+clears the counters also when it is taken as a repeat, in one cycle after the
+read-back (section 6.4). The other bits of that write keep the rule: a swap
+now, arm, disarm or clear of ``STATUS.rejected`` in it is not done again.
+
 The outcome of the first access after the release is given in the
 following table. It is the same for a master that holds the cut access
 through the reset and for one that gives it up, which does not know whether
@@ -663,7 +717,9 @@ the access was done.
 First access after the release                 Outcome
 =============================================  =====================================================
 the cut access, which clk_core had not done    Done and acknowledged.
-the cut access, which clk_core did             Acknowledged without being done again.
+the cut access, which clk_core did             Acknowledged without being done again,
+                                               except that a counter clear in it clears
+                                               again.
 the cut access, which clk_core did, when a     Done again. An arm arms a new swap, and a staging or
 frame strobe took an armed swap after it       commit write that was refused while the swap was
                                                armed is taken.
@@ -690,3 +746,18 @@ same rules: after ``rst_cfg_n`` it is acknowledged only once the read-back is
 done; after ``rst_core_n`` an access that needs clk_core only once the reload
 is done; after ``rst_ref_n`` a ``TB_LOAD`` write only once its reload is done,
 while other accesses go on.
+
+9 Differences of release 2.0
+============================
+
+Release 2.0 has the same ports, registers and behaviour, except for the items
+in the following table.
+
+================================  =============================================
+Item                              Release 2.0
+================================  =============================================
+``ID`` [7:0]                      Reads 0, so ``ID`` reads 0x494B_0N00.
+``COMMAND`` bit 4                 Does nothing. A write acts on bits [3:0]
+                                  alone.
+Lane counters                     Cleared by a clk_core reset alone.
+================================  =============================================

@@ -75,6 +75,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": [
+      "METAL_REVISION=1"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=latency",
