@@ -24,7 +24,7 @@ FLOORPLAN_ODB := $(FLOW_DIR)/1_floorplan.odb
 GPL_ODB       := $(FLOW_DIR)/2_1_global_place.odb
 PLACE_ODB     := $(FLOW_DIR)/2_place.odb
 
-.PHONY: all synth floorplan global-place place image ci-flow equivalence xprop xprop-bad \
+.PHONY: all synth floorplan global-place place image ci-flow equivalence xprop xprop-bad signoff-ci-eco \
         check-floorplan check-floorplan-bad ci-flow-bad early signoff-ci ci clean-flow FORCE
 
 all: place
@@ -217,6 +217,64 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5 $(ECO_SRC)/rtl.done
 	($(call SYNTHESIZE_IN,$(ECO_SRC),$(ECO_SYNTH_DIR)) $(NUM_LANES)) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 	@cat $(ECO_SYNTH_DIR)/counts.txt
 
+# The fix in metal: the rewiring is planned on the final netlist and DEF of
+# the frozen design, made and routed by the layout stage on its final
+# database, and written with extraction and timing by the finish stage,
+# which finds no gap to fill. No timing repair follows, since a repair
+# would add or resize cells.
+ECO_FLOW_DIR  := $(ECO_DIR)/flow
+ECO_EDITS     := $(ECO_FLOW_DIR)/metal_fix_edits.tcl
+ECO_SPARES    := $(ECO_FLOW_DIR)/metal_fix_spares.txt
+ECO_ODB       := $(ECO_FLOW_DIR)/5_eco.odb
+ECO_FINAL_ODB := $(ECO_FLOW_DIR)/6_final.odb
+ECO_GDS       := $(ECO_FLOW_DIR)/6_final.gds
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+# ID of the frozen part, whose set bits in [31:16] find the read term
+FROZEN_ID := 0x494B0600
+
+PLAN_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM)/lef/fakeram7_256x34.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+
+.PHONY: eco-plan eco-layout eco-finish eco-timing eco-gds eco-views
+
+$(ECO_FLOW_DIR)/plan.md5: $(FINAL_ODB) scripts/metal_fix_plan.py FORCE
+	$(stamp)
+
+eco-plan: $(ECO_EDITS)
+
+$(ECO_EDITS): $(ECO_FLOW_DIR)/plan.md5
+	python3 scripts/metal_fix_plan.py --netlist $(FLOW_DIR)/6_final.v --def $(FLOW_DIR)/6_final.def \
+	  $(addprefix --lef ,$(PLAN_LEFS)) --id-value $(FROZEN_ID) --out $@ \
+	  --report $(ECO_FLOW_DIR)/metal_fix_plan.txt --used-spares $(ECO_SPARES) 2>&1 \
+	  | tee $(ECO_FLOW_DIR)/metal_fix_plan.log
+
+$(ECO_FLOW_DIR)/eco.md5: $(ECO_EDITS) $(FINAL_ODB) flow/settings.tcl flow/cts_settings.tcl flow/metal_fix.tcl FORCE
+	$(stamp)
+
+eco-layout: $(ECO_ODB)
+
+$(ECO_ODB): $(ECO_FLOW_DIR)/eco.md5
+	ECO_START=$(FINAL_ODB) ECO_EDITS=$(ECO_EDITS) FLOW_DIR=$(ECO_FLOW_DIR) \
+	  $(RUN_ROUTE) flow/metal_fix.tcl 2>&1 | tee $(ECO_FLOW_DIR)/5_eco.log
+
+$(ECO_FLOW_DIR)/finish.md5: $(ECO_ODB) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
+    flow/settings.tcl flow/cts_settings.tcl flow/scan_enable.tcl flow/finish.tcl FORCE
+	$(stamp)
+
+eco-finish: $(ECO_FINAL_ODB)
+
+$(ECO_FINAL_ODB): $(ECO_FLOW_DIR)/finish.md5
+	FINISH_INPUT=$(ECO_ODB) FLOW_DIR=$(ECO_FLOW_DIR) $(RUN_STAGE) flow/finish.tcl 2>&1 | tee $(ECO_FLOW_DIR)/6_final.log
+
+# The finish stage's timing of every mode at SS and FF must have no violation
+eco-timing: $(ECO_FINAL_ODB)
+	@status=0; $(TIMING_MISSED) $(ECO_FLOW_DIR)/6_final_timing.txt || status=$$?; \
+	cat $(ECO_FLOW_DIR)/6_final_timing.txt; \
+	if [ $$status -eq 2 ]; then echo "eco-timing: $(ECO_FLOW_DIR)/6_final_timing.txt is missing or unreadable"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "eco-timing: the fix misses timing or a limit"; exit 1; fi; \
+	echo "eco-timing: no violation"
+
 # ---------------------------------------------------------------------------
 # GDS and hand-off views
 # ---------------------------------------------------------------------------
@@ -279,6 +337,24 @@ endef
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.md5
 	$(call write_views,$(FLOW_DIR),$(VIEWS_DIR))
 
+# The same views of the fix
+$(ECO_FLOW_DIR)/gds.md5: $(ECO_FINAL_ODB) scripts/gds_merge.py FORCE
+	$(stamp)
+
+eco-gds: $(ECO_GDS)
+
+$(ECO_GDS): $(ECO_FLOW_DIR)/gds.md5
+	$(call GDS_MERGE,$(ECO_FLOW_DIR))
+
+$(ECO_VIEWS_DIR)/views.md5: $(ECO_FINAL_ODB) $(ECO_GDS) constraints/func.sdc constraints/shift.sdc \
+    constraints/capture.sdc flow/settings.tcl flow/views.tcl flow/views_block.tcl FORCE
+	$(stamp)
+
+eco-views: $(ECO_VIEWS_DIR)/views.done
+
+$(ECO_VIEWS_DIR)/views.done: $(ECO_VIEWS_DIR)/views.md5
+	$(call write_views,$(ECO_FLOW_DIR),$(ECO_VIEWS_DIR))
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -289,8 +365,12 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.md5
 # whatever the others gave. The sign-off command stands on a line of its
 # own, without $(MAKE), so that make -n only prints it.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Release 2.0 is built first and must equal its release build, then the
+# fix in metal on it is judged by its own configuration and the same checks.
 SIGNOFF_CHECKS := check-floorplan clock-report gated-share slvt-share scan-sim idle-power xprop \
-                  check-views bench-long
+                  check-views bench-long frozen-checksums
+ECO_SIGNOFF_CHECKS := eco-check-floorplan eco-clock-checks eco-scan-sim eco-idle-power eco-xprop \
+                      eco-check-views bench-long-eco
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_FLAGS  ?=
 
@@ -301,7 +381,57 @@ signoff:
 	$(MAKE) --no-print-directory gds views
 	signoff run signoff/inkster_fhi.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) CLOCK_SPEF=$(FLOW_DIR)/6_final.spef || touch $(SIGNOFF_FAILED)
-	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the ECO, the sign-off verdict or a check failed"; exit 1; fi
+	$(MAKE) --no-print-directory eco-timing eco-gds eco-views || touch $(SIGNOFF_FAILED)
+	signoff run signoff/inkster_fhi_eco.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF_CHECKS) || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the ECO, the fix, a sign-off verdict or a check failed"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Checks of the fix in metal
+# ---------------------------------------------------------------------------
+.PHONY: frozen-checksums frozen-checksums-bad eco-check-floorplan eco-clock-checks eco-scan-sim \
+        eco-idle-power eco-xprop eco-check-views
+
+# The frozen design's final DEF and GDS against those of the release 2.0
+# build, the GDS without its time stamps
+frozen-checksums:
+	python3 scripts/layout_checksum.py --def $(FLOW_DIR)/6_final.def --gds $(FINAL_GDS) \
+	  --expect runs/release_2_0_layout.md5
+
+# The layout of the fix must differ
+frozen-checksums-bad:
+	@status=0; python3 scripts/layout_checksum.py --def $(ECO_FLOW_DIR)/6_final.def --gds $(ECO_GDS) \
+	  --expect runs/release_2_0_layout.md5 > $(ECO_DIR)/checksums_bad.log 2>&1 || status=$$?; \
+	cat $(ECO_DIR)/checksums_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^CHECKSUMS FAIL$$' $(ECO_DIR)/checksums_bad.log; then \
+	  echo "layout_checksum passed the layout of the fix"; exit 1; fi
+	@echo "layout_checksum failed the layout of the fix as expected"
+
+# The spares that the fix uses are named, and a used spare flop would be
+# held to the chain rules of every other scan flop
+eco-check-floorplan:
+	CHECK_DEF=$(ECO_FLOW_DIR)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def \
+	  CHECK_USED_SPARES=$(ECO_SPARES) $(RUN_CHECK) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(ECO_FLOW_DIR)/check_floorplan.log
+
+eco-clock-checks:
+	$(MAKE) --no-print-directory -k clock-report gated-share slvt-share CLOCK_CHECK_DB=$(ECO_FINAL_ODB) \
+	  FLOW_DIR=$(ECO_FLOW_DIR) CLOCK_SPEF=$(ECO_FLOW_DIR)/6_final.spef
+
+eco-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_DEF=$(ECO_FLOW_DIR)/6_final.def SCAN_DIR=$(ECO_DIR)/scan
+
+eco-idle-power:
+	$(MAKE) --no-print-directory idle-power POWER_DEF=$(ECO_FLOW_DIR)/6_final.def POWER_DIR=$(ECO_DIR)/power \
+	  POWER_DEFINES="$(ECO_BENCH_DEFINES)"
+
+eco-xprop: $(ECO_SRC)/rtl.done
+	$(MAKE) --no-print-directory xprop RTL="$(ECO_RTL)" XPROP_DIR=$(ECO_DIR)/xprop
+
+eco-check-views:
+	@mkdir -p $(ECO_DIR)/check_views
+	VIEWS_TIMER='$(RUN_STAGE)' python3 scripts/check_views.py --views $(ECO_VIEWS_DIR) --db $(ECO_FINAL_ODB) \
+	  --work $(ECO_DIR)/check_views 2>&1 | tee $(ECO_DIR)/check_views/check_views.log
 
 # Through global placement, which ends with the constraint, macro and
 # supply checks
@@ -341,6 +471,14 @@ check-floorplan-bad:
 	@grep -q "CHECK FAIL spare group spare_0_00 lacks inv0," $(FLOW_DIR)/check_floorplan_bad.log
 	@grep -q "CHECK FAIL spare cell spare_0_01_flop is not fixed" $(FLOW_DIR)/check_floorplan_bad.log
 	@grep -q "^scan: 3 spare flops (spare_\*) exempt from the chains" $(FLOW_DIR)/check_floorplan_bad.log
+	@if CHECK_DEF=tests/cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=tests/cases/floorplan_bad.def \
+	    CHECK_USED_SPARES=tests/cases/floorplan_used_spares.txt \
+	    $(RUN_CHECK) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_used.log 2>&1; then \
+	  echo "check_floorplan passed a used spare flop outside the chains"; exit 1; \
+	fi
+	@grep -q "CHECK FAIL 2 scan flops are in no chain: spare_0_00_flop, u_stray_q" $(FLOW_DIR)/check_floorplan_used.log
+	@grep -q "CHECK FAIL used spare spare_0_00_flop drives nothing" $(FLOW_DIR)/check_floorplan_used.log
+	@grep -q "^scan: 2 spare flops (spare_\*) exempt from the chains" $(FLOW_DIR)/check_floorplan_used.log
 	@echo "check_floorplan failed the bad case as expected"
 
 # The placement checks must fail on constraints that name missing objects
@@ -357,9 +495,13 @@ ci-flow-bad: $(GPL_ODB)
 early: $(GPL_ODB)
 	signoff run signoff/inkster_fhi.toml --early $(FLOW_DIR)/2_1_global_place.def
 
-# Bench, coverage and mutants of the RTL
+# Bench, coverage and mutants of the RTL, of release 2.0 and of the patched
+# RTL of release 2.1
 signoff-ci:
 	signoff run signoff/inkster_fhi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+signoff-ci-eco: $(ECO_SRC)/rtl.done
+	signoff run signoff/inkster_fhi_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
 
 # Four-state run of the RTL: no control output is unknown after reset
 XPROP_DIR   ?= build/xprop
@@ -383,19 +525,28 @@ xprop-bad:
 # Long bench runs
 # ---------------------------------------------------------------------------
 # The sign-off command takes at most twelve runs of the bench, and all twelve
-# are listed. Two longer runs therefore run here in the simulator. The
+# are listed. Four longer runs therefore run here in the simulator. The
 # codeword_wrap run takes RS-FEC lanes through the wrap of their codeword
 # count 54,067 clk_core cycles after lock, and frame_count_wrap takes
 # FRAME_COUNT through its wrap at 65,536 frame strobes, about 1.07 ms of
-# clk_ref. Every run goes ahead whatever the others gave, with a log and a
-# time line of its own.
-.PHONY: bench-long bench-long-bad
+# clk_ref. gearbox_saturate and lockloss_saturate hold rx_valid high in
+# every cycle of six lanes, so the gearbox rule drops three words in five.
+# LANE_GEARBOX saturates after about 109,000 cycles, and LANE_LOCKLOSS, at
+# 80 blocks a loss, after about 13.1 million. The gearbox run goes on until
+# the eCPRI block number of one lane has saturated as well. Both runs end
+# with a write of COMMAND bit 4, which clears the counters from metal
+# revision 1 on and is ignored before. Every run goes ahead whatever the
+# others gave, with a log and a time line of its own, and fails when it
+# takes BENCH_LONG_SECONDS.
+.PHONY: bench-long bench-long-eco bench-long-bad
 
-BENCH_LONG_RTL  ?= $(RTL)
-BENCH_LONG_DIR  ?= build/bench_long
-BENCH_LONG_RUNS := codeword_wrap frame_count_wrap
-BENCH_FILES     := sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv sim/ICGx4_ASAP7_75t_R.sv \
-                   model/fhi_model.sv tb/fhi_stimulus.sv tb/inkster_fhi_tb.sv
+BENCH_LONG_RTL     ?= $(RTL)
+BENCH_LONG_DIR     ?= build/bench_long
+BENCH_LONG_DEFINES ?=
+BENCH_LONG_SECONDS ?= 1800
+BENCH_LONG_RUNS    ?= codeword_wrap frame_count_wrap gearbox_saturate lockloss_saturate
+BENCH_FILES        := sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv sim/ICGx4_ASAP7_75t_R.sv \
+                      model/fhi_model.sv tb/fhi_stimulus.sv tb/inkster_fhi_tb.sv
 
 bench-long:
 	@mkdir -p $(BENCH_LONG_DIR)
@@ -403,44 +554,98 @@ bench-long:
 	for run in $(BENCH_LONG_RUNS); do \
 	  log=$(BENCH_LONG_DIR)/$$run.log; rm -f $$log; \
 	  start=$$(date +%s%N); status=0; \
-	  $(SIMULATE) $(BENCH_LONG_RTL) $(BENCH_FILES) --top inkster_fhi_tb +test=$$run 2>&1 \
-	    | tee $$log || status=$$?; \
+	  timeout $(BENCH_LONG_SECONDS) $(SIMULATE) $(BENCH_LONG_RTL) $(BENCH_FILES) --top inkster_fhi_tb \
+	    $(addprefix +define+,$(BENCH_LONG_DEFINES)) +test=$$run 2>&1 | tee $$log || status=$$?; \
 	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	  echo "bench-long: $$run ran $$((tenths / 10)).$$((tenths % 10)) s"; \
-	  if [ $$status -ne 0 ]; then echo "bench-long: $$run ended with status $$status"; failed=1; \
+	  if [ $$status -eq 124 ]; then echo "bench-long: $$run stopped after $(BENCH_LONG_SECONDS) s"; failed=1; \
+	  elif [ $$status -ne 0 ]; then echo "bench-long: $$run ended with status $$status"; failed=1; \
 	  elif ! grep -q '^BENCH PASS$$' $$log; then echo "bench-long: no BENCH PASS in $$log"; failed=1; fi; \
 	done; \
 	exit $$failed
 
-# A codeword count that stops at 255 must fail codeword_wrap, and a
-# FRAME_COUNT that stops at 0xFFFF must fail frame_count_wrap, each while
-# the other run passes
+# The same runs on the patched RTL of release 2.1, with the defines that
+# eco/design.json gives its bench (the metal revision)
+ECO_BENCH_DEFINES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["defines"]))')
+
+bench-long-eco: $(ECO_SRC)/rtl.done
+	@$(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(ECO_RTL)" BENCH_LONG_DEFINES="$(ECO_BENCH_DEFINES)" \
+	  BENCH_LONG_DIR=$(ECO_DIR)/bench_long
+
+# A codeword count that stops at 255 must fail codeword_wrap, a FRAME_COUNT
+# that stops at 0xFFFF frame_count_wrap, a LANE_GEARBOX or LANE_LOCKLOSS
+# that wraps at 0xFFFF its own saturation run, and an eCPRI block number
+# that wraps gearbox_saturate, each while another run passes. On the
+# patched RTL, a clear that leaves a saturated counter at 0xFFFF must fail
+# both saturation runs while codeword_wrap passes.
 BENCH_LONG_BAD := build/bench_long/bad
 
-# Fault $(1) planted in a copy of the RTL in folder $(2), with bench-long's output in $(2)/make.log
+# Fault $(1) planted in a copy of the RTL in folder $(2), with bench-long's
+# runs $(3) and its output in $(2)/make.log
 define bench_long_fault
 	rm -rf $(2)
 	mkdir -p $(2)
 	cp -r rtl $(2)/rtl
 	patch -d $(2) -p1 --no-backup-if-mismatch < tests/faults/$(1).patch
 	@if $(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(addprefix $(2)/,$(RTL))" \
-	    BENCH_LONG_DIR=$(2) > $(2)/make.log 2>&1; then \
+	    BENCH_LONG_DIR=$(2) BENCH_LONG_RUNS="$(3)" > $(2)/make.log 2>&1; then \
+	  echo "bench-long passed the fault $(1)"; exit 1; \
+	fi
+	@grep "BENCH FAIL\|bench-long:" $(2)/make.log
+endef
+
+# Fault $(1) adds a further patch to eco/, which is applied after the ECO's
+# own to a copy of the RTL in folder $(2)/src
+define bench_long_eco_fault
+	rm -rf $(2)
+	mkdir -p $(2)/src
+	cp -r rtl $(2)/src/rtl
+	cp -r eco $(2)/eco
+	patch -d $(2) -p1 --no-backup-if-mismatch < tests/faults/$(1).patch
+	for patch in $(2)/eco/*.patch; do \
+	  patch -d $(2)/src -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@if $(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(addprefix $(2)/src/,$(RTL))" \
+	    BENCH_LONG_DEFINES="$(ECO_BENCH_DEFINES)" BENCH_LONG_DIR=$(2) BENCH_LONG_RUNS="$(3)" \
+	    > $(2)/make.log 2>&1; then \
 	  echo "bench-long passed the fault $(1)"; exit 1; \
 	fi
 	@grep "BENCH FAIL\|bench-long:" $(2)/make.log
 endef
 
 bench-long-bad:
-	$(call bench_long_fault,codeword_count_saturates,$(BENCH_LONG_BAD)/codeword)
+	$(call bench_long_fault,codeword_count_saturates,$(BENCH_LONG_BAD)/codeword,codeword_wrap frame_count_wrap)
 	@grep -q "^BENCH FAIL: lane 0 word .* position 000000, shift 0 hit" $(BENCH_LONG_BAD)/codeword/make.log
 	@grep -q "^BENCH FAIL codeword_wrap" $(BENCH_LONG_BAD)/codeword/make.log
 	@grep -q '^BENCH PASS$$' $(BENCH_LONG_BAD)/codeword/frame_count_wrap.log
-	$(call bench_long_fault,frame_strobe_count_saturates,$(BENCH_LONG_BAD)/frame)
+	$(call bench_long_fault,frame_strobe_count_saturates,$(BENCH_LONG_BAD)/frame,codeword_wrap frame_count_wrap)
 	@grep -q "^BENCH FAIL: register 0004 (FRAME_COUNT after the wrap) reads 0000ffff, expected 00000000" \
 	  $(BENCH_LONG_BAD)/frame/make.log
 	@grep -q "^BENCH FAIL frame_count_wrap" $(BENCH_LONG_BAD)/frame/make.log
 	@grep -q '^BENCH PASS$$' $(BENCH_LONG_BAD)/frame/codeword_wrap.log
-	@echo "bench-long failed the saturating codeword count and FRAME_COUNT as expected"
+	$(call bench_long_fault,gearbox_count_wraps,$(BENCH_LONG_BAD)/gearbox,gearbox_saturate codeword_wrap)
+	@grep -q "^BENCH FAIL: lane 0 LANE_GEARBOX after 65635 drops reads 00000063, expected 0000ffff" \
+	  $(BENCH_LONG_BAD)/gearbox/make.log
+	@grep -q "^BENCH FAIL gearbox_saturate" $(BENCH_LONG_BAD)/gearbox/make.log
+	@grep -q '^BENCH PASS$$' $(BENCH_LONG_BAD)/gearbox/codeword_wrap.log
+	$(call bench_long_fault,lockloss_count_wraps,$(BENCH_LONG_BAD)/lockloss,lockloss_saturate gearbox_saturate)
+	@grep -q "^BENCH FAIL: lane 0 LANE_LOCKLOSS after 65543 lock losses reads 00000007, expected 0000ffff" \
+	  $(BENCH_LONG_BAD)/lockloss/make.log
+	@grep -q "^BENCH FAIL lockloss_saturate" $(BENCH_LONG_BAD)/lockloss/make.log
+	@grep -q '^BENCH PASS$$' $(BENCH_LONG_BAD)/lockloss/gearbox_saturate.log
+	$(call bench_long_fault,ecpri_block_wraps,$(BENCH_LONG_BAD)/ecpri,gearbox_saturate codeword_wrap)
+	@grep -q "^BENCH FAIL: lane 5 word .* position 00ffff" $(BENCH_LONG_BAD)/ecpri/make.log
+	@grep -q "^BENCH FAIL gearbox_saturate" $(BENCH_LONG_BAD)/ecpri/make.log
+	@grep -q '^BENCH PASS$$' $(BENCH_LONG_BAD)/ecpri/codeword_wrap.log
+	$(call bench_long_eco_fault,clear_skips_saturated,$(BENCH_LONG_BAD)/clear,gearbox_saturate lockloss_saturate codeword_wrap)
+	@grep -q "^BENCH FAIL: lane 0 LANE_GEARBOX after the clear reads 0000ffff, expected 00000000" \
+	  $(BENCH_LONG_BAD)/clear/gearbox_saturate.log
+	@grep -q "^BENCH FAIL: lane 0 LANE_LOCKLOSS after the clear reads 0000ffff, expected 00000000" \
+	  $(BENCH_LONG_BAD)/clear/lockloss_saturate.log
+	@grep -q "^BENCH FAIL gearbox_saturate" $(BENCH_LONG_BAD)/clear/make.log
+	@grep -q "^BENCH FAIL lockloss_saturate" $(BENCH_LONG_BAD)/clear/make.log
+	@grep -q '^BENCH PASS$$' $(BENCH_LONG_BAD)/clear/codeword_wrap.log
+	@echo "bench-long failed the saturating codeword count and FRAME_COUNT, the wrapping LANE_GEARBOX, LANE_LOCKLOSS and eCPRI block number and the clear that skips a saturated counter as expected"
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation
@@ -497,15 +702,16 @@ scan-sim-bad: scan-netlist
 # ---------------------------------------------------------------------------
 .PHONY: power-models idle-power idle-power-bad
 
-POWER_DIR ?= build/power
-POWER_DEF ?= $(FLOW_DIR)/6_final.def
+POWER_DIR     ?= build/power
+POWER_DEF     ?= $(FLOW_DIR)/6_final.def
+POWER_DEFINES ?=
 
 POWER_FILES := $(POWER_DIR)/cells.v sim/ICGx4_ASAP7_75t_R.sv sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv \
                model/fhi_model.sv tb/fhi_stimulus.sv tb/inkster_fhi_tb.sv scripts/idle_power_top.sv
 
 # Workload and idle runs on the netlist of DEF $(1), with the files in folder $(2)
 IDLE_POWER = POWER_NETLIST='$(RUN_CHECK) scripts/idle_power_netlist.tcl' \
-             POWER_SIMULATE='$(SIMULATE_GATES) $(POWER_FILES) --top idle_power_top' \
+             POWER_SIMULATE='$(SIMULATE_GATES) $(addprefix +define+,$(POWER_DEFINES)) $(POWER_FILES) --top idle_power_top' \
              POWER_ACTIVITY='$(ACTIVITY_OPTIONS)' \
              POWER_REPORT='$(RUN_CHECK) scripts/idle_power.tcl' \
              python3 scripts/idle_power.py $(1) $(2)
@@ -529,8 +735,8 @@ idle-power-bad: power-models
 	@echo "idle_power failed the bad case as expected"
 
 # Every CI step runs, and the summary line counts them
-CI_STEPS := signoff-ci ci-flow ci-flow-bad equivalence early check-floorplan check-floorplan-bad xprop xprop-bad \
-            bench-long bench-long-bad
+CI_STEPS := signoff-ci signoff-ci-eco ci-flow ci-flow-bad equivalence early check-floorplan check-floorplan-bad xprop xprop-bad \
+            bench-long bench-long-eco bench-long-bad
 
 ci:
 	@scripts/ci_steps.sh $(CI_STEPS)
@@ -546,7 +752,8 @@ FORCE:
 # The cells are drawn at a fine resolution and scaled down. The trunk is
 # drawn at the final width, and only its coloured pixels, not the grey
 # outlines of that pass, are laid over the cells in one colour. The spare
-# groups are marked in cyan, in the frame of the die outline.
+# groups are marked in cyan, in the frame of the die outline, and those that
+# hold a spare of PICTURE_USED in magenta.
 PICTURE_DEF   ?= $(FLOW_DIR)/6_final.def
 PICTURE_DIR   ?= build/picture
 PICTURE_PNG   ?= doc/layout.png
@@ -557,9 +764,12 @@ picture: flow/image.tcl scripts/picture_spares.py
 	IMAGE_DEF=$(PICTURE_DEF) IMAGE_PNG=$(PICTURE_DIR)/cells.png IMAGE_RESOLUTION=0.2 \
 	  IMAGE_TRUNK_PNG=$(PICTURE_DIR)/trunk.png IMAGE_TRUNK_WIDTH=$(PICTURE_WIDTH) \
 	  IMAGE_FRAME_PNG=$(PICTURE_DIR)/frame.png $(DRAW_IMAGE) > $(PICTURE_DIR)/picture.log 2>&1
-	python3 scripts/picture_spares.py --def $(PICTURE_DEF) \
+	python3 scripts/picture_spares.py --def $(PICTURE_DEF) $(if $(PICTURE_USED),--used $(PICTURE_USED) --unused) \
 	  --frame $$(magick $(PICTURE_DIR)/frame.png -format '%@' info:) > $(PICTURE_DIR)/spares.mvg
+	$(if $(PICTURE_USED),python3 scripts/picture_spares.py --def $(PICTURE_DEF) --used $(PICTURE_USED) \
+	  --frame $$(magick $(PICTURE_DIR)/frame.png -format '%@' info:) > $(PICTURE_DIR)/used.mvg)
 	magick $(PICTURE_DIR)/cells.png -fill '#00e0ff' -stroke none -draw "$$(cat $(PICTURE_DIR)/spares.mvg)" \
+	  $(if $(PICTURE_USED),-fill '#ff30ff' -draw "$$(cat $(PICTURE_DIR)/used.mvg)") \
 	  -resize $(PICTURE_WIDTH)x \
 	  \( +clone -fill '#ffe000' -colorize 100 \) \
 	  \( $(PICTURE_DIR)/trunk.png -colorspace HSL -channel G -separate +channel \

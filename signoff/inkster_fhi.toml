@@ -238,6 +238,25 @@ patch   = "tests/faults/frame_strobe_count_saturates.patch"
 command = "make --no-print-directory bench-long"
 says    = "BENCH FAIL frame_count_wrap"
 
+# The 16-bit saturations of the lane counters and the eCPRI block number
+[[fault]]
+name    = "gearbox_count_wraps"
+patch   = "tests/faults/gearbox_count_wraps.patch"
+command = "make --no-print-directory bench-long"
+says    = "BENCH FAIL gearbox_saturate"
+
+[[fault]]
+name    = "lockloss_count_wraps"
+patch   = "tests/faults/lockloss_count_wraps.patch"
+command = "make --no-print-directory bench-long"
+says    = "BENCH FAIL lockloss_saturate"
+
+[[fault]]
+name    = "ecpri_block_wraps"
+patch   = "tests/faults/ecpri_block_wraps.patch"
+command = "make --no-print-directory bench-long"
+says    = "BENCH FAIL gearbox_saturate"
+
 # ---------------------------------------------------------------------------
 # Goals
 # ---------------------------------------------------------------------------
