@@ -521,3 +521,110 @@ The following points remain:
 * The capture mode times the same paths as the shift mode, since the scan
   flop checks both of its data inputs whatever ``scan_en`` holds. It adds a
   check of the constraints, not of new paths.
+
+
+6 Fix in metal at release 2.1
+=============================
+
+Release 2.1 adds the counter clear, ``COMMAND`` bit 4, and the metal
+revision in ``ID`` [7:0] by a change in metal alone on the database of
+release 2.0 (implementation plan, section 12). The plan of the fix was
+reviewed by working cases through it with the interface specification, the
+RTL and the spare-group list of release 2.0. The review found two serious
+faults and four minor ones, and the plan was fixed before the patch was
+written. Each row of the following table gives a fault, its severity, the
+fix and the runs, checks and planted faults that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 24 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A clear done by clk_core and cut by a clk_cfg reset, then presented
+       again after the read-back, matched the record and was turned into a
+       read, so it was acknowledged without clearing.
+     - serious
+     - The clear is the one exception to the repeat rule. clk_core decodes
+       it from the command address and data bit 4 without the write
+       qualifier, since a ``COMMAND`` access that reaches clk_core is
+       always a write.
+     - bench ``reset_cfg`` (``COMMAND`` = 0x11 cut at clk_cfg edges 0 to 7,
+       presented again, ``STATUS`` and every counter of the six lanes read
+       back); fault ``eco_clear_with_write_qualifier``
+   * - T2
+     - An OR on the read data register's input can only force a 0, since
+       the register holds the complement, and an OR after it drives
+       ``cfg_rdata[0]`` outside ``cfg_ack`` and adds a path from
+       ``cfg_addr``.
+     - serious
+     - Bit 0's next state is ANDed with the qualified ID read term, so
+       the register takes the 1 only with the acknowledged local read.
+     - every bench run (``ID`` reads 0x494B_0601 at bring-up, and
+       ``cfg_rdata`` must be 0 outside ``cfg_ack`` with ``cfg_addr`` held
+       at 0 while idle), the sign-off gate simulation of the final
+       netlist; fault ``eco_revision_outside_ack``
+   * - T3
+     - A spare flop put on a chain would fail the scan check, and a chain
+       that gains one flop changes its polarity.
+     - minor
+     - The scan check takes the list of used spares, holds a used spare
+       flop to the rules of every other scan flop and fails a spare that
+       drives logic without being listed. The fix met timing without a
+       spare flop, so the chains are those of release 2.0.
+     - ``make eco-check-floorplan``, ``make eco-scan-sim``; bad case of
+       ``make check-floorplan-bad`` (a used spare flop outside the chains)
+   * - T4
+     - A clear registered in the shared column would leave 83 to 108 um of
+       wire and the 96-pin tree after the register.
+     - minor
+     - A register, if needed, is one spare flop per lane on the lane's own
+       leaf net. The direct path meets timing, with 82 ps of slack at SS
+       on its worst lane.
+     - finish stage timing of the fix at SS and FF; sign-off ``slack`` in
+       the three modes
+   * - T5
+     - Swap now and clear in one write can count a hit of the old program
+       after the clear, since the lanes flush their rules a cycle later.
+     - minor
+     - The outcome is stated in the interface specification's table of
+       requests that meet (section 7).
+     - bench ``collide`` (24 trials of 0x11 with a mask-0 head rule, with
+       the streams paused before each write, ``LANE_HITS`` at most 1);
+       fault ``eco_event_counted_at_clear``
+   * - T6
+     - Synthesis of the patched RTL regroups logic far from the change, so
+       its netlist cannot guide the edit.
+     - minor
+     - The rewiring that the change implies is planned on the release 2.0
+       netlist, and equivalence with the synthesized patched RTL proves it.
+     - sign-off ``equiv`` and ``frozen`` of the fix
+
+The other cases of the fix are covered as follows. A clear in traffic with
+every counter of every lane read back, and a parked lane that keeps its
+counts and is cleared once woken, are in the ``reset_core`` run; the fault
+``eco_lockloss_kept_in_lane5`` and the release 2.0 RTL
+(``eco_counter_clear_left_out``) fail it. A clear in the first cycle after
+a clk_cfg and after a clk_ref reset are in ``reset_cfg`` and
+``reset_ref``, and the long runs ``gearbox_saturate`` and
+``lockloss_saturate`` clear saturated counters (fault
+``clear_skips_saturated``).
+
+The following points remain:
+
+* The plan bounds the hits counted after a swap and clear in one write at
+  one or two. The interface specification states one a lane, since a lane
+  takes blocks at least two cycles apart; the bench found at most one in
+  144 lane trials.
+* A clear held through a clk_core reset, and one presented with its
+  release, are checked for the timing of their acknowledge only, since the
+  reset has already cleared the counters. No fault was seen failing them.
+* No planted fault makes a parked lane lose its counts, because the fault
+  would have to clock the lane's counters from the ungated clock.
+* On the release 2.0 RTL, the ``reset_cfg`` run stops at its ``ID`` read,
+  before the clear cases, so those cases were seen failing on an RTL with
+  the revision and without the clear.
