@@ -381,7 +381,7 @@ signoff:
 	$(MAKE) --no-print-directory gds views
 	signoff run signoff/inkster_fhi.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) CLOCK_SPEF=$(FLOW_DIR)/6_final.spef || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-timing eco-gds eco-views || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-synth eco-timing eco-gds eco-views || touch $(SIGNOFF_FAILED)
 	signoff run signoff/inkster_fhi_eco.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF_CHECKS) || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the ECO, the fix, a sign-off verdict or a check failed"; exit 1; fi
@@ -753,7 +753,7 @@ FORCE:
 # drawn at the final width, and only its coloured pixels, not the grey
 # outlines of that pass, are laid over the cells in one colour. The spare
 # groups are marked in cyan, in the frame of the die outline, and those that
-# hold a spare of PICTURE_USED in magenta.
+# hold a spare of PICTURE_USED in orange.
 PICTURE_DEF   ?= $(FLOW_DIR)/6_final.def
 PICTURE_DIR   ?= build/picture
 PICTURE_PNG   ?= doc/layout.png
@@ -769,7 +769,7 @@ picture: flow/image.tcl scripts/picture_spares.py
 	$(if $(PICTURE_USED),python3 scripts/picture_spares.py --def $(PICTURE_DEF) --used $(PICTURE_USED) \
 	  --frame $$(magick $(PICTURE_DIR)/frame.png -format '%@' info:) > $(PICTURE_DIR)/used.mvg)
 	magick $(PICTURE_DIR)/cells.png -fill '#00e0ff' -stroke none -draw "$$(cat $(PICTURE_DIR)/spares.mvg)" \
-	  $(if $(PICTURE_USED),-fill '#ff30ff' -draw "$$(cat $(PICTURE_DIR)/used.mvg)") \
+	  $(if $(PICTURE_USED),-fill '#ff8000' -draw "$$(cat $(PICTURE_DIR)/used.mvg)") \
 	  -resize $(PICTURE_WIDTH)x \
 	  \( +clone -fill '#ffe000' -colorize 100 \) \
 	  \( $(PICTURE_DIR)/trunk.png -colorspace HSL -channel G -separate +channel \
