@@ -370,7 +370,7 @@ $(ECO_VIEWS_DIR)/views.done: $(ECO_VIEWS_DIR)/views.md5
 SIGNOFF_CHECKS := check-floorplan clock-report gated-share slvt-share scan-sim idle-power xprop \
                   check-views bench-long frozen-checksums
 ECO_SIGNOFF_CHECKS := eco-check-floorplan eco-clock-checks eco-scan-sim eco-idle-power eco-xprop \
-                      eco-check-views bench-long-eco
+                      eco-check-views eco-fix-paths bench-long-eco
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_FLAGS  ?=
 
@@ -390,7 +390,7 @@ signoff:
 # Checks of the fix in metal
 # ---------------------------------------------------------------------------
 .PHONY: frozen-checksums frozen-checksums-bad eco-check-floorplan eco-clock-checks eco-scan-sim \
-        eco-idle-power eco-xprop eco-check-views
+        eco-idle-power eco-xprop eco-check-views eco-fix-paths eco-fix-paths-bad
 
 # The frozen design's final DEF and GDS against those of the release 2.0
 # build, the GDS without its time stamps
@@ -432,6 +432,26 @@ eco-check-views:
 	@mkdir -p $(ECO_DIR)/check_views
 	VIEWS_TIMER='$(RUN_STAGE)' python3 scripts/check_views.py --views $(ECO_VIEWS_DIR) --db $(ECO_FINAL_ODB) \
 	  --work $(ECO_DIR)/check_views 2>&1 | tee $(ECO_DIR)/check_views/check_views.log
+
+# The worst path through each input pin of each used spare: setup at SS and
+# hold at FF, on the fix's extracted wires. FIX_MIN_SLACK is the least
+# slack in ps.
+FIX_MIN_SLACK ?= 0
+define fix_paths
+	FIX_DB=$(ECO_FINAL_ODB) FIX_SPEF=$(ECO_FLOW_DIR)/6_final.spef FIX_PLAN=$(ECO_FLOW_DIR)/metal_fix_plan.txt \
+	  FIX_CORNER=$(1) FIX_MIN_SLACK=$(2) $(RUN_STAGE) scripts/fix_paths.tcl > $(ECO_FLOW_DIR)/fix_paths_$(1)$(3).log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(ECO_FLOW_DIR)/fix_paths_$(1)$(3).log | sed -n '/^fix paths:/,$$p'; exit $$status
+endef
+
+eco-fix-paths:
+	@$(call fix_paths,ss,$(FIX_MIN_SLACK),)
+	@$(call fix_paths,ff,$(FIX_MIN_SLACK),)
+
+# A least slack of 50 ps at SS, which the lane 2 reset path lacks, must fail
+eco-fix-paths-bad:
+	@status=0; ( $(call fix_paths,ss,50,_bad) ) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "fix_paths passed a least slack of 50 ps"; exit 1; fi; \
+	echo "fix_paths failed a least slack of 50 ps as expected"
 
 # Through global placement, which ends with the constraint, macro and
 # supply checks
@@ -747,6 +767,16 @@ clean-flow:
 	  $(FLOW_DIR)/*.md5 $(FLOW_DIR)/place.png $(FLOW_DIR)/*check*.log
 
 FORCE:
+
+# Short excerpts of both sign-off reports for runs/ (generated, committed):
+# make signoff-excerpts EXCERPT_RUN=so21 after make signoff
+EXCERPT_RUN ?= unnamed
+.PHONY: signoff-excerpts
+signoff-excerpts:
+	python3 scripts/signoff_excerpt.py --run $(EXCERPT_RUN) --items slack,goals,mutants \
+	  build/signoff/inkster_fhi/report.json > runs/$(EXCERPT_RUN)_release_2_0_signoff.txt
+	python3 scripts/signoff_excerpt.py --run $(EXCERPT_RUN) --items slack,frozen,goals,mutants,faults \
+	  build/signoff/inkster_fhi_eco/report.json > runs/$(EXCERPT_RUN)_release_2_1_signoff.txt
 
 # Small picture of the final layout for the README (generated, committed).
 # The cells are drawn at a fine resolution and scaled down. The trunk is
