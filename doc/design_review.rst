@@ -583,10 +583,10 @@ fix and the runs, checks and planted faults that cover it.
        wire and the 96-pin tree after the register.
      - minor
      - A register, if needed, is one spare flop per lane on the lane's own
-       leaf net. The direct path meets timing, with 82 ps of slack at SS
-       on its worst lane.
-     - finish stage timing of the fix at SS and FF; sign-off ``slack`` in
-       the three modes
+       leaf net. The direct path meets timing, with 97 ps of slack at SS
+       on its worst lane (lane 4).
+     - ``make eco-fix-paths`` (every path through a used spare, SS setup
+       and FF hold); sign-off ``slack`` in the three modes
    * - T5
      - Swap now and clear in one write can count a hit of the old program
        after the clear, since the lanes flush their rules a cycle later.

@@ -967,7 +967,8 @@ The integration notes list the spares used and those left.
 -----------
 
 The direct clear path meets timing at SS, so no spare flop is used and the
-scan chains are those of release 2.0. The worst clear path ends at lane 2's
-counters with 82 ps of slack, and the worst lane reset path at lane 2 with
-33 ps, against 134 ps for that path in release 2.0. The figures of record
-are in the run record of release 2.1.
+scan chains are those of release 2.0. The worst clear path ends at lane 4's
+counters with 97 ps of slack at SS, and the worst lane reset path at lane
+2's with 32 ps, against 134 ps for that path in release 2.0 (``make
+eco-fix-paths`` on the build of run so20c). The figures of record are in
+the run record "Release 2.1: counter clear in metal".
