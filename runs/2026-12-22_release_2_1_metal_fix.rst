@@ -83,7 +83,8 @@ point of idle ratio); the wire grows by 0.13%. The paths that the fix
 lengthens are not the worst paths. scripts/fix_paths.tcl (``make
 eco-fix-paths``, written after run so20c and run on its build) reports the
 worst path through each input pin of each used spare on the extracted
-wires of the fix, setup at SS and hold at FF. The worst clear path,
+wires of the fix, setup at SS and hold at FF; the release run so21 ran it
+and gave the same figures. The worst clear path,
 from the decode to lane 4's ``hits_n[29]``, has 96.9 ps of setup slack, and
 the worst lane reset path 32.5 ps, through lane 2's reset net ``net14835``
 and its branch copy to ``hits_n[21]``. A timing query through
@@ -146,13 +147,18 @@ Run    Commit   Flags          Verdict and own checks                   Time
 so20   36bf850  ``--record``   stopped, see below                       60 min
 so20b  494881e  ``--record``   stopped, see below                       51 min
 so20c  494881e  ``--record``   SIGNOFF PASS for both, all checks pass   73 min
+so21   45c9eae  ``--release``  SIGNOFF PASS for both, all checks pass   72 min
 =====  =======  =============  =======================================  =======
 
-Short excerpts of both sign-off reports of run so20c, written by ``make
-signoff-excerpts``, are runs/so20c_release_2_0_signoff.txt and
-runs/so20c_release_2_1_signoff.txt. CI (``.ci/run`` with an empty HOME
-from a clean clone of 36bf850) passed its 13 steps in 15.1 minutes, beside
-run so20.
+Run so21 gave the figures of run so20c in both designs, and its ``record``
+check found them equal to runs/signoff.csv. Short excerpts of both
+sign-off reports of each run, written by ``make signoff-excerpts``, are
+runs/so20c_release_2_0_signoff.txt, runs/so20c_release_2_1_signoff.txt and
+the same names for so21; runs/so21_fix_paths.txt holds the output of
+``make eco-fix-paths`` in run so21. CI (``.ci/run`` with an empty HOME
+from a clean clone) passed its 13 steps at commit 36bf850 in 15.1
+minutes, beside run so20, and at the release commit 45c9eae in 13.4
+minutes.
 
 6 What failed on the way
 ========================

@@ -45,6 +45,7 @@ M5 straps across macros     finish, ECO  +44.7     0         +11.6     0        
 2.0 record, so18            finish       +24.6     0         +9.9      0         0      19,257 um2, 58%
 2.0 release, so19           finish       +24.6     0         +9.9      0         0      19,257 um2, 58%
 2.1 fix in metal, so20c     ECO, finish  +24.6     0         +9.9      0         0      19,257 um2, 58%
+2.1 release, so21           ECO, finish  +24.6     0         +9.9      0         0      19,257 um2, 58%
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
 The records beside this table give the cause and fix of each change. The
@@ -66,8 +67,8 @@ and the release run so19 are the final layout of release 2.0, with the
 register-port RTL; their record is "Release 2.0: production respin",
 which also gives the sign-off command's slacks of that layout (+30.9 ps
 of setup at SS, +7.6 ps of hold at FF). The record run so17 built the
-same layout and is described there. The row headed 2.1 is the fix in metal of
-release 2.1 on that layout in the record run so20c, from the timing report
-of its finish step; its record is "Release 2.1: counter clear in metal",
+same layout and is described there. The rows headed 2.1 are the fix in metal of
+release 2.1 on that layout in the record run so20c and the release run
+so21, from the timing report of its finish step; its record is "Release 2.1: counter clear in metal",
 which gives the sign-off command's slacks (+30.9 ps of setup at SS, +7.7 ps
 of hold at FF), the paths through the used spares and the release run.
