@@ -24,7 +24,7 @@ FLOORPLAN_ODB := $(FLOW_DIR)/1_floorplan.odb
 GPL_ODB       := $(FLOW_DIR)/2_1_global_place.odb
 PLACE_ODB     := $(FLOW_DIR)/2_place.odb
 
-.PHONY: all synth floorplan global-place place image ci-flow equivalence xprop xprop-bad signoff-ci-eco \
+.PHONY: all synth floorplan global-place place image ci-flow equivalence xprop xprop-bad \
         check-floorplan check-floorplan-bad ci-flow-bad early signoff-ci ci clean-flow FORCE
 
 all: place
@@ -177,105 +177,6 @@ eco: $(FINAL_ODB)
 	if [ $$status -ne 1 ]; then echo "eco: timing still misses after $(ECO_ROUNDS) rounds"; exit 1; fi
 
 # ---------------------------------------------------------------------------
-# Release 2.1: the fix in metal on the release 2.0 base
-# ---------------------------------------------------------------------------
-# The patches in eco/ are applied to a copy of rtl/ in build/eco/src, which
-# the same synthesis script and settings take to a netlist of their own, the
-# reference of the ECO design's equivalence. The layout ECO starts from the
-# final database of the frozen design and changes only wires and vias.
-ECO_DIR       := build/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST   := $(ECO_SYNTH_DIR)/inkster_fhi.v
-ECO_RTL        = $(addprefix $(ECO_SRC)/,$(RTL))
-
-.PHONY: eco-rtl eco-synth
-
-$(ECO_DIR)/rtl.md5: $(RTL) $(ECO_PATCHES) FORCE
-	$(stamp)
-
-eco-rtl: $(ECO_SRC)/rtl.done
-
-$(ECO_SRC)/rtl.done: $(ECO_DIR)/rtl.md5
-	rm -rf $(ECO_SRC)/rtl $@
-	mkdir -p $(ECO_SRC)
-	cp -r rtl $(ECO_SRC)/rtl
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
-
-$(ECO_SYNTH_DIR)/inputs.md5: $(ECO_DIR)/rtl.md5 tools/synth.tcl constraints/func.sdc FORCE
-	$(stamp)
-
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5 $(ECO_SRC)/rtl.done
-	rm -rf $(ECO_SRC)/constraints
-	cp -r constraints $(ECO_SRC)/constraints
-	($(call SYNTHESIZE_IN,$(ECO_SRC),$(ECO_SYNTH_DIR)) $(NUM_LANES)) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
-	@cat $(ECO_SYNTH_DIR)/counts.txt
-
-# The fix in metal: the rewiring is planned on the final netlist and DEF of
-# the frozen design, made and routed by the layout stage on its final
-# database, and written with extraction and timing by the finish stage,
-# which finds no gap to fill. No timing repair follows, since a repair
-# would add or resize cells.
-ECO_FLOW_DIR  := $(ECO_DIR)/flow
-ECO_EDITS     := $(ECO_FLOW_DIR)/metal_fix_edits.tcl
-ECO_SPARES    := $(ECO_FLOW_DIR)/metal_fix_spares.txt
-ECO_ODB       := $(ECO_FLOW_DIR)/5_eco.odb
-ECO_FINAL_ODB := $(ECO_FLOW_DIR)/6_final.odb
-ECO_GDS       := $(ECO_FLOW_DIR)/6_final.gds
-ECO_VIEWS_DIR := $(ECO_DIR)/views
-
-# ID of the frozen part, whose set bits in [31:16] find the read term
-FROZEN_ID := 0x494B0600
-
-PLAN_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-            $(PLATFORM)/lef/fakeram7_256x34.lef $(PLATFORM)/lef/fakeram7_64x256.lef
-
-.PHONY: eco-plan eco-layout eco-finish eco-timing eco-gds eco-views
-
-$(ECO_FLOW_DIR)/plan.md5: $(FINAL_ODB) scripts/metal_fix_plan.py FORCE
-	$(stamp)
-
-eco-plan: $(ECO_EDITS)
-
-$(ECO_EDITS): $(ECO_FLOW_DIR)/plan.md5
-	python3 scripts/metal_fix_plan.py --netlist $(FLOW_DIR)/6_final.v --def $(FLOW_DIR)/6_final.def \
-	  $(addprefix --lef ,$(PLAN_LEFS)) --id-value $(FROZEN_ID) --out $@ \
-	  --report $(ECO_FLOW_DIR)/metal_fix_plan.txt --used-spares $(ECO_SPARES) 2>&1 \
-	  | tee $(ECO_FLOW_DIR)/metal_fix_plan.log
-
-$(ECO_FLOW_DIR)/eco.md5: $(ECO_EDITS) $(FINAL_ODB) flow/settings.tcl flow/cts_settings.tcl flow/metal_fix.tcl FORCE
-	$(stamp)
-
-eco-layout: $(ECO_ODB)
-
-$(ECO_ODB): $(ECO_FLOW_DIR)/eco.md5
-	ECO_START=$(FINAL_ODB) ECO_EDITS=$(ECO_EDITS) FLOW_DIR=$(ECO_FLOW_DIR) \
-	  $(RUN_ROUTE) flow/metal_fix.tcl 2>&1 | tee $(ECO_FLOW_DIR)/5_eco.log
-
-$(ECO_FLOW_DIR)/finish.md5: $(ECO_ODB) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
-    flow/settings.tcl flow/cts_settings.tcl flow/scan_enable.tcl flow/finish.tcl FORCE
-	$(stamp)
-
-eco-finish: $(ECO_FINAL_ODB)
-
-$(ECO_FINAL_ODB): $(ECO_FLOW_DIR)/finish.md5
-	FINISH_INPUT=$(ECO_ODB) FLOW_DIR=$(ECO_FLOW_DIR) $(RUN_STAGE) flow/finish.tcl 2>&1 | tee $(ECO_FLOW_DIR)/6_final.log
-
-# The finish stage's timing of every mode at SS and FF must have no violation
-eco-timing: $(ECO_FINAL_ODB)
-	@status=0; $(TIMING_MISSED) $(ECO_FLOW_DIR)/6_final_timing.txt || status=$$?; \
-	cat $(ECO_FLOW_DIR)/6_final_timing.txt; \
-	if [ $$status -eq 2 ]; then echo "eco-timing: $(ECO_FLOW_DIR)/6_final_timing.txt is missing or unreadable"; exit 1; fi; \
-	if [ $$status -eq 0 ]; then echo "eco-timing: the fix misses timing or a limit"; exit 1; fi; \
-	echo "eco-timing: no violation"
-
-# ---------------------------------------------------------------------------
 # GDS and hand-off views
 # ---------------------------------------------------------------------------
 PYTHON   ?= $(or $(PYTHON_EXE),python3)
@@ -337,24 +238,6 @@ endef
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.md5
 	$(call write_views,$(FLOW_DIR),$(VIEWS_DIR))
 
-# The same views of the fix
-$(ECO_FLOW_DIR)/gds.md5: $(ECO_FINAL_ODB) scripts/gds_merge.py FORCE
-	$(stamp)
-
-eco-gds: $(ECO_GDS)
-
-$(ECO_GDS): $(ECO_FLOW_DIR)/gds.md5
-	$(call GDS_MERGE,$(ECO_FLOW_DIR))
-
-$(ECO_VIEWS_DIR)/views.md5: $(ECO_FINAL_ODB) $(ECO_GDS) constraints/func.sdc constraints/shift.sdc \
-    constraints/capture.sdc flow/settings.tcl flow/views.tcl flow/views_block.tcl FORCE
-	$(stamp)
-
-eco-views: $(ECO_VIEWS_DIR)/views.done
-
-$(ECO_VIEWS_DIR)/views.done: $(ECO_VIEWS_DIR)/views.md5
-	$(call write_views,$(ECO_FLOW_DIR),$(ECO_VIEWS_DIR))
-
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -365,12 +248,8 @@ $(ECO_VIEWS_DIR)/views.done: $(ECO_VIEWS_DIR)/views.md5
 # whatever the others gave. The sign-off command stands on a line of its
 # own, without $(MAKE), so that make -n only prints it.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# Release 2.0 is built first and must equal its release build, then the
-# fix in metal on it is judged by its own configuration and the same checks.
 SIGNOFF_CHECKS := check-floorplan clock-report gated-share slvt-share scan-sim idle-power xprop \
-                  check-views bench-long frozen-checksums
-ECO_SIGNOFF_CHECKS := eco-check-floorplan eco-clock-checks eco-scan-sim eco-idle-power eco-xprop \
-                      eco-check-views eco-fix-paths bench-long-eco
+                  check-views bench-long
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_FLAGS  ?=
 
@@ -381,77 +260,7 @@ signoff:
 	$(MAKE) --no-print-directory gds views
 	signoff run signoff/inkster_fhi.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) CLOCK_SPEF=$(FLOW_DIR)/6_final.spef || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-synth eco-timing eco-gds eco-views || touch $(SIGNOFF_FAILED)
-	signoff run signoff/inkster_fhi_eco.toml $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF_CHECKS) || touch $(SIGNOFF_FAILED)
-	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the ECO, the fix, a sign-off verdict or a check failed"; exit 1; fi
-
-# ---------------------------------------------------------------------------
-# Checks of the fix in metal
-# ---------------------------------------------------------------------------
-.PHONY: frozen-checksums frozen-checksums-bad eco-check-floorplan eco-clock-checks eco-scan-sim \
-        eco-idle-power eco-xprop eco-check-views eco-fix-paths eco-fix-paths-bad
-
-# The frozen design's final DEF and GDS against those of the release 2.0
-# build, the GDS without its time stamps
-frozen-checksums:
-	python3 scripts/layout_checksum.py --def $(FLOW_DIR)/6_final.def --gds $(FINAL_GDS) \
-	  --expect runs/release_2_0_layout.md5
-
-# The layout of the fix must differ
-frozen-checksums-bad:
-	@status=0; python3 scripts/layout_checksum.py --def $(ECO_FLOW_DIR)/6_final.def --gds $(ECO_GDS) \
-	  --expect runs/release_2_0_layout.md5 > $(ECO_DIR)/checksums_bad.log 2>&1 || status=$$?; \
-	cat $(ECO_DIR)/checksums_bad.log; \
-	if [ $$status -ne 1 ] || ! grep -q '^CHECKSUMS FAIL$$' $(ECO_DIR)/checksums_bad.log; then \
-	  echo "layout_checksum passed the layout of the fix"; exit 1; fi
-	@echo "layout_checksum failed the layout of the fix as expected"
-
-# The spares that the fix uses are named, and a used spare flop would be
-# held to the chain rules of every other scan flop
-eco-check-floorplan:
-	CHECK_DEF=$(ECO_FLOW_DIR)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def \
-	  CHECK_USED_SPARES=$(ECO_SPARES) $(RUN_CHECK) scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(ECO_FLOW_DIR)/check_floorplan.log
-
-eco-clock-checks:
-	$(MAKE) --no-print-directory -k clock-report gated-share slvt-share CLOCK_CHECK_DB=$(ECO_FINAL_ODB) \
-	  FLOW_DIR=$(ECO_FLOW_DIR) CLOCK_SPEF=$(ECO_FLOW_DIR)/6_final.spef
-
-eco-scan-sim:
-	$(MAKE) --no-print-directory scan-sim SCAN_DEF=$(ECO_FLOW_DIR)/6_final.def SCAN_DIR=$(ECO_DIR)/scan
-
-eco-idle-power:
-	$(MAKE) --no-print-directory idle-power POWER_DEF=$(ECO_FLOW_DIR)/6_final.def POWER_DIR=$(ECO_DIR)/power \
-	  POWER_DEFINES="$(ECO_BENCH_DEFINES)"
-
-eco-xprop: $(ECO_SRC)/rtl.done
-	$(MAKE) --no-print-directory xprop RTL="$(ECO_RTL)" XPROP_DIR=$(ECO_DIR)/xprop
-
-eco-check-views:
-	@mkdir -p $(ECO_DIR)/check_views
-	VIEWS_TIMER='$(RUN_STAGE)' python3 scripts/check_views.py --views $(ECO_VIEWS_DIR) --db $(ECO_FINAL_ODB) \
-	  --work $(ECO_DIR)/check_views 2>&1 | tee $(ECO_DIR)/check_views/check_views.log
-
-# The worst path through each input pin of each used spare: setup at SS and
-# hold at FF, on the fix's extracted wires. FIX_MIN_SLACK is the least
-# slack in ps.
-FIX_MIN_SLACK ?= 0
-define fix_paths
-	FIX_DB=$(ECO_FINAL_ODB) FIX_SPEF=$(ECO_FLOW_DIR)/6_final.spef FIX_PLAN=$(ECO_FLOW_DIR)/metal_fix_plan.txt \
-	  FIX_CORNER=$(1) FIX_MIN_SLACK=$(2) $(RUN_STAGE) scripts/fix_paths.tcl > $(ECO_FLOW_DIR)/fix_paths_$(1)$(3).log 2>&1; \
-	  status=$$?; grep -v '^\[INFO' $(ECO_FLOW_DIR)/fix_paths_$(1)$(3).log | sed -n '/^fix paths:/,$$p'; exit $$status
-endef
-
-eco-fix-paths:
-	@$(call fix_paths,ss,$(FIX_MIN_SLACK),)
-	@$(call fix_paths,ff,$(FIX_MIN_SLACK),)
-
-# A least slack of 50 ps at SS, which the lane 2 reset path lacks, must fail
-eco-fix-paths-bad:
-	@status=0; ( $(call fix_paths,ss,50,_bad) ) || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "fix_paths passed a least slack of 50 ps"; exit 1; fi; \
-	echo "fix_paths failed a least slack of 50 ps as expected"
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the ECO, the sign-off verdict or a check failed"; exit 1; fi
 
 # Through global placement, which ends with the constraint, macro and
 # supply checks
@@ -515,13 +324,9 @@ ci-flow-bad: $(GPL_ODB)
 early: $(GPL_ODB)
 	signoff run signoff/inkster_fhi.toml --early $(FLOW_DIR)/2_1_global_place.def
 
-# Bench, coverage and mutants of the RTL, of release 2.0 and of the patched
-# RTL of release 2.1
+# Bench, coverage and mutants of the RTL
 signoff-ci:
 	signoff run signoff/inkster_fhi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-
-signoff-ci-eco: $(ECO_SRC)/rtl.done
-	signoff run signoff/inkster_fhi_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
 
 # Four-state run of the RTL: no control output is unknown after reset
 XPROP_DIR   ?= build/xprop
@@ -554,11 +359,10 @@ xprop-bad:
 # LANE_GEARBOX saturates after about 109,000 cycles, and LANE_LOCKLOSS, at
 # 80 blocks a loss, after about 13.1 million. The gearbox run goes on until
 # the eCPRI block number of one lane has saturated as well. Both runs end
-# with a write of COMMAND bit 4, which clears the counters from metal
-# revision 1 on and is ignored before. Every run goes ahead whatever the
+# with a write of COMMAND bit 4, which clears the counters. Every run goes ahead whatever the
 # others gave, with a log and a time line of its own, and fails when it
 # takes BENCH_LONG_SECONDS.
-.PHONY: bench-long bench-long-eco bench-long-bad
+.PHONY: bench-long bench-long-bad
 
 BENCH_LONG_RTL     ?= $(RTL)
 BENCH_LONG_DIR     ?= build/bench_long
@@ -584,19 +388,11 @@ bench-long:
 	done; \
 	exit $$failed
 
-# The same runs on the patched RTL of release 2.1, with the defines that
-# eco/design.json gives its bench (the metal revision)
-ECO_BENCH_DEFINES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["defines"]))')
-
-bench-long-eco: $(ECO_SRC)/rtl.done
-	@$(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(ECO_RTL)" BENCH_LONG_DEFINES="$(ECO_BENCH_DEFINES)" \
-	  BENCH_LONG_DIR=$(ECO_DIR)/bench_long
-
 # A codeword count that stops at 255 must fail codeword_wrap, a FRAME_COUNT
 # that stops at 0xFFFF frame_count_wrap, a LANE_GEARBOX or LANE_LOCKLOSS
 # that wraps at 0xFFFF its own saturation run, and an eCPRI block number
-# that wraps gearbox_saturate, each while another run passes. On the
-# patched RTL, a clear that leaves a saturated counter at 0xFFFF must fail
+# that wraps gearbox_saturate, each while another run passes. A clear that
+# leaves a saturated counter at 0xFFFF must fail
 # both saturation runs while codeword_wrap passes.
 BENCH_LONG_BAD := build/bench_long/bad
 
@@ -609,25 +405,6 @@ define bench_long_fault
 	patch -d $(2) -p1 --no-backup-if-mismatch < tests/faults/$(1).patch
 	@if $(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(addprefix $(2)/,$(RTL))" \
 	    BENCH_LONG_DIR=$(2) BENCH_LONG_RUNS="$(3)" > $(2)/make.log 2>&1; then \
-	  echo "bench-long passed the fault $(1)"; exit 1; \
-	fi
-	@grep "BENCH FAIL\|bench-long:" $(2)/make.log
-endef
-
-# Fault $(1) adds a further patch to eco/, which is applied after the ECO's
-# own to a copy of the RTL in folder $(2)/src
-define bench_long_eco_fault
-	rm -rf $(2)
-	mkdir -p $(2)/src
-	cp -r rtl $(2)/src/rtl
-	cp -r eco $(2)/eco
-	patch -d $(2) -p1 --no-backup-if-mismatch < tests/faults/$(1).patch
-	for patch in $(2)/eco/*.patch; do \
-	  patch -d $(2)/src -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@if $(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(addprefix $(2)/src/,$(RTL))" \
-	    BENCH_LONG_DEFINES="$(ECO_BENCH_DEFINES)" BENCH_LONG_DIR=$(2) BENCH_LONG_RUNS="$(3)" \
-	    > $(2)/make.log 2>&1; then \
 	  echo "bench-long passed the fault $(1)"; exit 1; \
 	fi
 	@grep "BENCH FAIL\|bench-long:" $(2)/make.log
@@ -657,7 +434,7 @@ bench-long-bad:
 	@grep -q "^BENCH FAIL: lane 5 word .* position 00ffff" $(BENCH_LONG_BAD)/ecpri/make.log
 	@grep -q "^BENCH FAIL gearbox_saturate" $(BENCH_LONG_BAD)/ecpri/make.log
 	@grep -q '^BENCH PASS$$' $(BENCH_LONG_BAD)/ecpri/codeword_wrap.log
-	$(call bench_long_eco_fault,clear_skips_saturated,$(BENCH_LONG_BAD)/clear,gearbox_saturate lockloss_saturate codeword_wrap)
+	$(call bench_long_fault,clear_skips_saturated,$(BENCH_LONG_BAD)/clear,gearbox_saturate lockloss_saturate codeword_wrap)
 	@grep -q "^BENCH FAIL: lane 0 LANE_GEARBOX after the clear reads 0000ffff, expected 00000000" \
 	  $(BENCH_LONG_BAD)/clear/gearbox_saturate.log
 	@grep -q "^BENCH FAIL: lane 0 LANE_LOCKLOSS after the clear reads 0000ffff, expected 00000000" \
@@ -755,8 +532,8 @@ idle-power-bad: power-models
 	@echo "idle_power failed the bad case as expected"
 
 # Every CI step runs, and the summary line counts them
-CI_STEPS := signoff-ci signoff-ci-eco ci-flow ci-flow-bad equivalence early check-floorplan check-floorplan-bad xprop xprop-bad \
-            bench-long bench-long-eco bench-long-bad
+CI_STEPS := signoff-ci ci-flow ci-flow-bad equivalence early check-floorplan check-floorplan-bad xprop xprop-bad \
+            bench-long bench-long-bad
 
 ci:
 	@scripts/ci_steps.sh $(CI_STEPS)
@@ -768,15 +545,13 @@ clean-flow:
 
 FORCE:
 
-# Short excerpts of both sign-off reports for runs/ (generated, committed):
+# Short excerpts of the sign-off report for runs/ (generated, committed):
 # make signoff-excerpts EXCERPT_RUN=so21 after make signoff
 EXCERPT_RUN ?= unnamed
 .PHONY: signoff-excerpts
 signoff-excerpts:
-	python3 scripts/signoff_excerpt.py --run $(EXCERPT_RUN) --items slack,goals,mutants \
-	  build/signoff/inkster_fhi/report.json > runs/$(EXCERPT_RUN)_release_2_0_signoff.txt
-	python3 scripts/signoff_excerpt.py --run $(EXCERPT_RUN) --items slack,frozen,goals,mutants,faults \
-	  build/signoff/inkster_fhi_eco/report.json > runs/$(EXCERPT_RUN)_release_2_1_signoff.txt
+	python3 scripts/signoff_excerpt.py --run $(EXCERPT_RUN) --items slack,goals,mutants,faults \
+	  build/signoff/inkster_fhi/report.json > runs/$(EXCERPT_RUN)_signoff.txt
 
 # Small picture of the final layout for the README (generated, committed).
 # The cells are drawn at a fine resolution and scaled down. The trunk is

@@ -7,7 +7,7 @@
 # --items, with build paths shortened. The output is committed under runs/
 # so that a reader without the build sees what a run gave.
 #   python3 scripts/signoff_excerpt.py --run so20c --items slack,frozen,goals \
-#       build/signoff/inkster_fhi/report.json build/signoff/inkster_fhi_eco/report.json
+#       build/signoff/inkster_fhi/report.json
 # A report that is missing or lacks a verdict or checks exits with 2.
 
 import argparse

@@ -257,6 +257,33 @@ patch   = "tests/faults/ecpri_block_wraps.patch"
 command = "make --no-print-directory bench-long"
 says    = "BENCH FAIL gearbox_saturate"
 
+# The counter clear and the revision in ID, sections 6.2 and 6.4
+[[fault]]
+patch = "tests/faults/counter_clear_left_out.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/lockloss_kept_in_lane5.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/event_counted_at_clear.patch"
+fails = "bench:run/test=collide"
+
+[[fault]]
+patch = "tests/faults/clear_with_write_qualifier.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/revision_outside_ack.patch"
+fails = "bench:run/test=collide"
+
+[[fault]]
+name    = "clear_skips_saturated"
+patch   = "tests/faults/clear_skips_saturated.patch"
+command = "make --no-print-directory bench-long"
+says    = "LANE_LOCKLOSS after the clear reads 0000ffff, expected 00000000"
+
 # ---------------------------------------------------------------------------
 # Goals
 # ---------------------------------------------------------------------------

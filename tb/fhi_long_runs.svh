@@ -238,14 +238,14 @@
     // from metal revision 1 on, and counting again after it
     static task automatic clear_saturated(longint drops_after, longint losses_after);
       fhi_runs::reg_write(ADDR_COMMAND, 32'h10);
-      if (METAL_REVISION >= 1) begin
+      if (REVISION >= 1) begin
         for (int k = 0; k < LANES; k++) begin
           drops_cleared[k]  = drops_seen[k];
           losses_cleared[k] = losses_seen[k];
           hits_expected[k]  = 0;
         end
       end
-      counters_read((METAL_REVISION >= 1) ? "after the clear" : "after COMMAND bit 4, which revision 0 ignores");
+      counters_read((REVISION >= 1) ? "after the clear" : "after COMMAND bit 4, which revision 0 ignores");
       drive_until(drops_after, losses_after, 1'b1);
       counters_read("after the events that follow the clear");
     endtask
