@@ -301,8 +301,9 @@ Every flop behind a synchronizer resets synchronously, so the clock of a
 domain must run while its reset takes effect. The block needs no order
 between the three resets. At power-up they are held low until the three
 clocks run and are then released in any order. The register port
-acknowledges its first access about 3.7 us after the last release, and a
-later ``clk_core`` reset is followed by a reload of the lane settings of
+acknowledges its first access within the bound of the interface
+specification, section 8, after the last release, and a later ``clk_core``
+reset is followed by a reload of the lane settings of
 about 1,800 ``clk_core`` cycles. All lanes are parked after power-up, and
 each starts when its ``run`` bit is written. The outcome of each reset is
 specified in the interface specification, section 8.

@@ -66,7 +66,8 @@ block and 2'b10 a control block, whose type is payload byte 0. Header values
 2'b00 and 2'b11 are invalid.
 
 The fill block ``FILL`` is the control block of type 0x1E with all other
-payload bits zero, 66'h000_0000_0000_0000_7A.
+payload bits zero, 66'h000_0000_0000_0000_7A. In CPRI and eCPRI mode ``FILL``
+is scrambled like any block.
 
 Lanes in CPRI and eCPRI mode carry 64b/66b blocks whose payload is scrambled
 with the self-synchronizing polynomial x^58 + x^39 + 1, payload bit 0 first:
@@ -102,7 +103,8 @@ one idle cycle, so words are at least 2 cycles apart, and two gaps of exactly
 the lane is awake, and both rules hold against the last two accepted words.
 A word that breaks a rule is dropped and counted in ``LANE_GEARBOX``. The
 dropped word does not count as an arrival for later checks. At full rate 25
-words arrive in every 66 cycles.
+words arrive in every 66 cycles. Every accepted word is carried, at any
+spacing that keeps the rules.
 
 3.3 Block lock
 --------------
@@ -118,7 +120,8 @@ IEEE 802.3 clause 49 in simplified form:
 * Hunting: a block with an invalid header moves the offset by one bit
   (s becomes s+1, and 0 after 65) and restarts the count. 64 blocks with valid
   headers in a row at one offset give lock.
-* Locked: headers are counted in windows of 64 blocks. The 16th invalid header
+* Locked: headers are counted in windows of 64 blocks. The first window starts
+  with the block after the one that completes lock. The 16th invalid header
   within one window loses lock, moves the offset by one bit and restarts the
   hunt. A window of 64 blocks with fewer than 16 invalid headers starts a new
   window.
@@ -129,8 +132,9 @@ In RS-FEC mode the lane hunts for the alignment marker ``AM`` =
 * Hunting: each block is compared with ``AM``. After 80 blocks at one offset
   without a match the offset moves by one bit. A match starts confirmation.
 * Confirming: the block 80 blocks after the last match is compared. A match
-  counts, and the second such match gives lock. A mismatch moves the offset by
-  one bit and returns to hunting.
+  counts, and the second such match, 160 blocks after the one that started
+  confirmation, gives lock. A mismatch moves the offset by one bit and returns
+  to hunting.
 * Locked: block 0 of each codeword is compared. Three mismatches in a row lose
   lock, move the offset by one bit and restart the hunt. A match clears the
   count.
@@ -192,9 +196,10 @@ n − D that was not taken since the last reset or wake (n − D < 0) is sent as
 
 Blocks are sent at their applied shift S (bits). The k-th sent word is bits
 [131−S:66−S] of {block_k, block_(k−1)}, where block_k is the k-th block sent,
-S is the shift applied with block_k, and block_(−1) is ``FILL``. At S = 0 each
-word is one block. A word leaves with ``tx_valid`` high, and ``tx_phase`` shows
-the phase applied with that word's block.
+S is the shift applied with block_k, and block_(−1) is ``FILL`` as written,
+not scrambled. At S = 0 each word is one block. A word leaves with
+``tx_valid`` high, and ``tx_phase`` shows the phase applied with that word's
+block.
 
 The following table gives ``tx_data`` and ``tx_phase`` in the cycles in which
 ``tx_valid`` is low. A lane stops when it parks (section 4) and when a
@@ -255,9 +260,10 @@ The first block after a step keeps the position that it was given on receipt,
 provided the stream sent was synced when the step landed. A step that lands
 while the stream sent is unsynced (``FILL`` after a wake, or before the first
 hyperframe start) leaves positions unsynced until the next start block, whose
-hyperframe count Z (CPRI) or codeword count (RS-FEC) is then 0. On eCPRI lanes
-positions are unsynced from every step until the next start block, whose frame
-count is then 0.
+hyperframe count Z (CPRI) or codeword count (RS-FEC) is then 0. A later step
+that lands while the stream sent is synced keeps the counts so re-based. On
+eCPRI lanes positions are unsynced from every step until the next start
+block, whose frame count is then 0.
 
 An eCPRI frame that is in progress when a step lands (a start block was sent
 and its terminate block was not) ends with the complement of its recomputed
@@ -276,8 +282,8 @@ chain. A rule has 256 bits, with word i of ``STAGE_DATA`` giving bits
 =============  =================================================================
 Bits           Field
 =============  =================================================================
-[63:0]         payload XOR mask (bit i is XORed into block bit i + 2)
-[65:64]        sync header XOR mask (into block bits [1:0])
+[65:0]         XOR mask, bit i XORed into block bit i ([1:0] the sync header,
+               [65:2] the payload)
 [66]           ``bad_fcs``: the eCPRI frame holding a hit block ends with a complemented FCS
 [67]           ``last``: the chain's pass ends with this rule, and continues at its head
 [73:68]        ``next``: index of the next rule in the chain, ignored when ``last`` is 1
@@ -290,11 +296,13 @@ Bits           Field
 
 The lane compares one rule at a time, the current rule, against each sent
 block that is locked and has a synced position. The block hits when
-(position XOR value) AND mask is zero. A hit XORs the masks into the block
+(position XOR value) AND mask is zero. A hit XORs the XOR mask into the block
 before the FCS and parity are recomputed, counts in ``LANE_HITS``, and makes
 the next rule of the chain current. A hit of a rule with ``last`` = 1 completes
 a pass. When ``LANE_PASSES`` is not zero and that many passes are complete,
-the lane stops impairing until the chain restarts.
+the lane stops impairing until the chain restarts. A write of ``LANE_PASSES``
+that raises the limit above the passes complete, or sets it to 0, resumes
+impairing, and the count goes on.
 
 The chain restarts at its head on a bank swap, on a wake, when
 ``LANE_CTRL.impair`` changes from 0 to 1, and after a core reset.
@@ -331,9 +339,10 @@ CRC-32 of IEEE 802.3 (initial value all ones, reflected, complemented, least
 significant byte first) over all the frame's bytes before the FCS, computed
 after impairment. The complement of that value is sent instead when a step
 broke the frame (section 3.6) or a hit of a rule with ``bad_fcs`` fell on one
-of its blocks from the start block to the block before the terminate block. A frame that ends without a terminate block
-(a start block, an unlocked block or a control block of another type before
-the terminate block) is sent as it is.
+of its blocks from the start block to the block before the terminate block.
+A frame that ends without a terminate block (a start block, an unlocked
+block, a block with an invalid sync header or a control block of another type
+before the terminate block) is sent as it is.
 
 3.9 RS(528,514) parity (RS-FEC)
 -------------------------------
@@ -358,10 +367,11 @@ unlocked or unsynced are sent as they are and do not enter the computation.
 
 At zero delay (blocks 0, bits 0) and full rate a block leaves on ``tx_valid``
 at most 16 cycles after the cycle in which ``rx_valid`` sampled the word
-holding bit 0 of its sync header, at every lock offset. At lower rates the
-block waits for the word that completes it, and the bound grows by the extra
-gap. Each lane sustains the full rate of
-25 words in every 66 cycles without dropping a word.
+holding bit 0 of its sync header, at every lock offset. At any delay, the word
+sent when block n is taken leaves within the same bound, counted from the word
+holding bit 0 of block n's sync header. At lower rates the block waits for
+the word that completes it, and the bound grows by the extra gap. Each lane
+sustains the full rate of 25 words in every 66 cycles without dropping a word.
 
 4 Parking and waking
 ====================
@@ -372,7 +382,8 @@ sending them in the same cycle, within 64 cycles of the write's acknowledge,
 and ``tx_valid`` stays low from then on. Every word sent up to that cycle is the word that the lane
 would have sent without the park. The words that it took and had not sent, in
 its pipeline and in its delay line, are discarded, and none of them is sent
-after the wake. Its regional clock then stops, and its settings are held.
+after the wake. A hit on a discarded block may count in ``LANE_HITS``. Its
+regional clock then stops, and its settings are held.
 
 A lane that wakes accepts words again at most 64 cycles after the write's
 acknowledge, and behaves as after reset: it hunts for lock, the delay line is
@@ -397,7 +408,8 @@ The timebase counts clk_ref cycles from 0 to 1,228,799 (10 ms). The cycle in
 which it passes from 1,228,799 to 0 is a frame strobe. A ``ref_sync`` pulse
 loads the count with ``TB_LOAD`` (values above 1,228,799 load 0) and is not a
 strobe itself. The strobe arms nothing by itself. It counts in ``FRAME_COUNT``
-and takes an armed bank swap.
+and takes an armed bank swap. ``FRAME_COUNT`` counts a strobe within 6 clk_cfg
+cycles, and a swap that it takes reaches the lanes within 64 clk_core cycles.
 
 6 Registers
 ===========
@@ -473,7 +485,7 @@ Offset      Name               Type  Reset  Fields
                                             [14:8] ``bf_blocks``
 0x1         ``LANE_DELAY``     RW    0      [7:0] blocks, [14:8] bits, [21:16] phase
 0x2         ``LANE_PASSES``    RW    0      [15:0] passes of the chain, 0 for no limit
-0x8         ``LANE_STATUS``    RO    0      [0] locked, [1] parked, [2] step pending,
+0x8         ``LANE_STATUS``    RO    0x2    [0] locked, [1] parked, [2] step pending,
                                             [3] passes complete
 0x9         ``LANE_BLOCKS``    RO    0      [31:0] words sent with ``tx_valid``, wrapping
 0xA         ``LANE_GEARBOX``   RO    0      [15:0] words dropped by the gearbox rule, saturating
@@ -596,7 +608,8 @@ Reset            Outcome
                  is loaded again from clk_cfg, and the register port acknowledges no access to
                  a clk_core register, nor a command, staging or ``STAGE_INDEX`` write, until
                  that is done. An access that was in progress when the port saw the reset is
-                 completed after the reload. Lanes with ``run`` = 1 then wake.
+                 completed after the reload. Lanes with ``run`` = 1 then wake, and accept
+                 words at most 64 cycles after the reload is done.
 ``rst_cfg_n``    The register port acknowledges nothing during the reset. The clk_cfg copies of
                  the lane settings and of ``TB_LOAD`` are then loaded again from clk_core and
                  clk_ref, and no access is acknowledged until that is done. ``FRAME_COUNT`` is
@@ -608,7 +621,7 @@ Reset            Outcome
                  no frame strobe.
 ===============  ==============================================================================
 
-The register port's first acknowledge after power-up comes about 3.7 us after
+The register port's first acknowledge after power-up comes at most 4 us after
 the last reset is released, and a reload after a clk_core reset takes about
 1,800 clk_core cycles. A frame strobe made in the last 2 clk_ref cycles before
 a clk_ref reset is lost with it.
