@@ -145,6 +145,13 @@ set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_cfg]
 # Each reset is asserted without a clock and released through the reset
 # synchronizer of its own domain. The port needs only a wire bound of one
 # period of that domain, and no removal check.
+#
+# The assertion reaches the flops of a domain through the network that the
+# release also takes, and that is timed from the synchronizer as a
+# single-cycle path, so every flop takes a reset on one edge or the next.
+# The crossings rely on that spread of one edge alone: the reset flags take
+# the reset and the toggles and held buses its copy two edges later. The
+# network therefore keeps its single-cycle check and no exception.
 
 # Core reset to its synchronizer
 set_max_delay 969.7 -ignore_clock_latency -from [get_ports rst_core_n]
