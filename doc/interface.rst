@@ -12,9 +12,8 @@ everything that is seen at the ports and registers. The internal structure is in
 the implementation plan. Numbers given here are binding for the testbench and the
 reference model.
 
-The document describes release 2.1, a fix in metal on release 2.0 that adds the
-counter clear (section 6.4) and the metal revision in ``ID``. Section 9 lists
-where release 2.0 differs.
+The document describes release 3.0. Section 9 lists where releases 2.0 and
+2.1 differ.
 
 1 Ports
 =======
@@ -257,7 +256,12 @@ bits follows from the word formula of section 3.5: a larger shift repeats bits
 of block_(k−1) and a smaller one drops bits.
 
 The first block after a step keeps the position that it was given on receipt,
-provided the stream sent was synced when the step landed. A step that lands
+provided the stream sent was synced when the step landed and the block before
+it was synced on receipt, with no lock loss between that block and the last
+block sent before the step. A block is synced on receipt once a start block
+has been received since lock was last gained. Otherwise the first block after
+the step is unsynced, and positions stay unsynced until the next start block
+as below. A step that lands
 while the stream sent is unsynced (``FILL`` after a wake, or before the first
 hyperframe start) leaves positions unsynced until the next start block, whose
 hyperframe count Z (CPRI) or codeword count (RS-FEC) is then 0. A later step
@@ -431,6 +435,14 @@ read of a clk_core register returns the value at one cycle between the request
 and the acknowledge. An unmapped address reads 0 and ignores writes, and is
 acknowledged. Reserved bits read 0.
 
+The port serves reads of ``ID``, ``FRAME_COUNT`` and ``TB_LOAD``, unmapped
+addresses, writes to read-only registers and reads of write-only registers
+itself. Every other access needs clk_core and is acknowledged only after
+clk_core has replied to it: reads of the lane registers, ``STATUS``,
+``RULE_DATA`` and ``STAGE_INDEX``, and writes of the lane setting registers,
+``COMMAND``, ``STAGE_DATA`` and ``STAGE_INDEX``. A ``TB_LOAD`` write needs
+clk_ref in the same way.
+
 Each access is done once and acknowledged once, also when a reset meets it,
 provided the master holds the request until its acknowledge. There are two
 exceptions. An access that a ``clk_cfg`` reset cut after clk_core did it is
@@ -449,8 +461,8 @@ words.
 ==========  ===============  ====  ===========  ==================================================
 Address     Name             Type  Reset        Fields
 ==========  ===============  ====  ===========  ==================================================
-0x0000      ``ID``           RO    0x494B_0N01  [31:16] 0x494B, [15:8] NUM_LANES,
-                                                [7:0] metal revision, 1
+0x0000      ``ID``           RO    0x494B_0N02  [31:16] 0x494B, [15:8] NUM_LANES,
+                                                [7:0] revision, 2
 0x0001      ``STATUS``       RO    see fields   [0] active bank (0 is A), [1] swap armed,
                                                 [2] staging or commit write rejected (sticky),
                                                 [3] core ready, [4] timebase ready,
@@ -468,8 +480,9 @@ Address     Name             Type  Reset        Fields
                                                 inactive bank
 ==========  ===============  ====  ===========  ==================================================
 
-The metal revision tells the parts of one mask set apart. It is 1 for release
-2.1 and reads in the acknowledge of an ``ID`` read alone, like every other bit.
+The revision tells the releases apart: 0 for release 2.0, 1 for release 2.1
+and 2 for release 3.0. It reads in the acknowledge of an ``ID`` read alone,
+like every other bit.
 
 ``STATUS.core ready`` is 1 when the clk_core domain is out of reset and its
 copy of the settings is loaded. ``STATUS.timebase ready`` is the same for
@@ -605,9 +618,9 @@ Reset            Outcome
                  active bank (A), the armed swap and ``STATUS.rejected``. The program banks keep
                  their contents. The register port clears ``STAGE_INDEX`` in the cycle in which
                  it sees the reset. After the release the clk_core copy of every lane setting
-                 is loaded again from clk_cfg, and the register port acknowledges no access to
-                 a clk_core register, nor a command, staging or ``STAGE_INDEX`` write, until
-                 that is done. An access that was in progress when the port saw the reset is
+                 is loaded again from clk_cfg, and the register port acknowledges no access
+                 that needs clk_core (section 6.1) until that is done. An access that was in
+                 progress when the port saw the reset is
                  completed after the reload. Lanes with ``run`` = 1 then wake, and accept
                  words at most 64 cycles after the reload is done.
 ``rst_cfg_n``    The register port acknowledges nothing during the reset. The clk_cfg copies of
@@ -624,7 +637,7 @@ Reset            Outcome
 The register port's first acknowledge after power-up comes at most 4 us after
 the last reset is released, and a reload after a clk_core reset takes about
 1,800 clk_core cycles. A frame strobe made in the last 2 clk_ref cycles before
-a clk_ref reset is lost with it.
+a clk_ref reset can be lost with it.
 
 The register port sees a clk_core or clk_ref reset at the second rising
 clk_cfg edge after the first rising edge of that domain's clock in the reset.
@@ -632,7 +645,9 @@ An acknowledge up to that edge belongs to an access that was done before the
 reset, and the reset acts on its result as on any earlier one (a swap so
 acknowledged is undone when the active bank returns to A). After that edge
 no access that needs the domain is acknowledged until the reset is released
-and the reload is done.
+and the reload is done. An access that needs clk_core and reaches it after the
+reset asserted, also one presented after a short reset was released but before
+the port saw it, is dropped by clk_core and sent again after the reload.
 
 A reset never invents or replays a transfer between domains: after any reset,
 however short, the domains resume with every earlier transfer taken exactly
@@ -670,10 +685,9 @@ Reset            Stage         Outcome
                                reset's first cycle and counts as given before the reset. The
                                first access after the release is done, also when it equals
                                this one.
-``rst_core_n``   waiting       An access to a clk_core register, a command, staging or
-                               ``STAGE_INDEX`` write and a read of a lane setting register are
-                               held until the reload is done, then done on the state that the
-                               reset left, and acknowledged. Other accesses go on.
+``rst_core_n``   waiting       An access that needs clk_core (section 6.1) is held until the
+                               reload is done, then done on the state that the reset left, and
+                               acknowledged. Other accesses go on.
 ``rst_core_n``   sent          The port sees the reset (section 8), drops the transfer and sends
                                it again after the reload. It is done once, on the state that
                                the reset left. A swap makes bank B active, an arm arms, a clear
@@ -703,7 +717,7 @@ when all of the following hold, and does every other access:
 * The port sent its last access to clk_core before a clk_cfg reset, the reset
   cut that access, and no access has been acknowledged since. The access is
   therefore the first after the release. An access that the port serves
-  itself, such as a ``STAGE_INDEX`` write, is acknowledged and so ends this
+  itself, such as a read of ``ID``, is acknowledged and so ends this
   condition.
 * clk_core did the recorded access, and its acknowledge was never given.
 * The access equals the record in kind, address, ``STAGE_INDEX`` and write
@@ -760,17 +774,27 @@ done; after ``rst_core_n`` an access that needs clk_core only once the reload
 is done; after ``rst_ref_n`` a ``TB_LOAD`` write only once its reload is done,
 while other accesses go on.
 
-9 Differences of release 2.0
-============================
+9 Differences of releases 2.0 and 2.1
+=====================================
 
-Release 2.0 has the same ports, registers and behaviour, except for the items
-in the following table.
+Releases 2.0 and 2.1 have the same ports and registers, and behave as given
+here except for the items in the following table.
 
-================================  =============================================
-Item                              Release 2.0
-================================  =============================================
-``ID`` [7:0]                      Reads 0, so ``ID`` reads 0x494B_0N00.
-``COMMAND`` bit 4                 Does nothing. A write acts on bits [3:0]
-                                  alone.
-Lane counters                     Cleared by a clk_core reset alone.
-================================  =============================================
+==============================  ==========================  ==========================
+Item                            Release 2.0                 Release 2.1
+==============================  ==========================  ==========================
+``ID`` [7:0]                    Reads 0.                    Reads 1.
+``COMMAND`` bit 4               Does nothing. A write acts  As in section 6.4.
+                                on bits [3:0] alone.
+Lane counters                   Cleared by a clk_core       As in section 6.2.
+                                reset alone.
+``STAGE_INDEX`` write or lane   Can be acknowledged before  As release 2.0.
+setting read presented right    the reload, and the write
+after a short clk_core reset    is then lost.
+Step back past positions        Can leave positions         As release 2.0.
+re-based by an earlier step     unsynced until the next
+                                start block.
+Reset of clk_cfg or clk_ref     Can repeat the last access  As release 2.0.
+reaching its flops on two       to clk_core or make a
+edges                           frame strobe.
+==============================  ==========================  ==========================

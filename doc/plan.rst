@@ -140,10 +140,21 @@ or RS-FEC index 0, on locked blocks only.
 2.4 Delay line
 --------------
 
-Each address of the two macros holds one block and two tags: the low macro
-takes block bits [32:0] and the lock tag, the high macro bits [65:33] and the
-start tag. Both macros are always accessed together, write in the cycle after
-a block arrives and read in the next cycle.
+Each address of the two macros holds one block and two tag bits: the low
+macro takes block bits [32:0] and one tag bit, the high macro bits [65:33]
+and the other. Both macros are always accessed together, write in the cycle
+after a block arrives and read in the next cycle. The tags tell four kinds of
+block apart, as the following table gives. A block is synced on receipt once
+a start block has been taken since lock was last gained.
+
+=========  =========  ==============================================
+Low tag    High tag   Block
+=========  =========  ==============================================
+0          0          unlocked
+0          1          locked, unsynced on receipt
+1          0          synced on receipt
+1          1          start block
+=========  =========  ==============================================
 
 The unit counts blocks written since the last clear, saturating at 256. A read
 at a delay not below that count is sent as unlocked, which turns it into
@@ -159,6 +170,16 @@ The position of that block is the position of the next block under the old
 setting moved by the difference of the delays, which a shift-and-subtract
 divider by ``bf_blocks`` (CPRI) or by 80 (RS-FEC) works out while the step is
 pending. A step is taken only once that result is ready.
+
+The write side counts blocks synced on receipt in a row up to the last one
+written, and the read side the same for the blocks that it reads, also while
+the stream sent is unsynced after a step, both saturating. A step back keeps
+the positions only if the block before its target was synced on receipt with
+no lock loss up to the last block sent, which holds when either count, taken
+back to that block, exceeds the step. The write side's count covers blocks
+that an earlier step skipped. A block that was locked but unsynced on receipt
+is read as unsynced after any step. Positions re-based by a step that landed
+while the stream sent was unsynced stay re-based through later steps.
 
 2.5 Impairment
 --------------
@@ -231,10 +252,15 @@ Instance           Module                 Clock       Function
 3.2 Register accesses
 ---------------------
 
-The register port lives in clk_cfg. ``ID``, ``FRAME_COUNT`` and the clk_cfg
-copies are served there. Every other access crosses to clk_core as a held bus
-{write, address, data} qualified by a request toggle, and comes back as a held
-read-data bus qualified by an acknowledge toggle. ``TB_LOAD`` writes cross to
+The register port lives in clk_cfg. Reads of ``ID``, ``FRAME_COUNT`` and
+``TB_LOAD``, unmapped addresses, writes to read-only registers and reads of
+write-only ones are served there. Every other access crosses to clk_core as a
+held bus {write, address, data} qualified by a request toggle, and comes back
+as a held read-data bus qualified by an acknowledge toggle. That includes
+``STAGE_INDEX`` and reads of the lane settings, although clk_cfg holds both:
+only clk_core's reply shows that no clk_core reset came before the access,
+since a short reset can be released before its flag reaches clk_cfg. A
+``STAGE_INDEX`` write takes effect in clk_cfg with that reply. ``TB_LOAD`` writes cross to
 clk_ref the same way. The port acknowledges once the far side's acknowledge
 has come back, so a write is acknowledged when the far copy holds it.
 
@@ -264,6 +290,15 @@ replays a transfer. Each domain's reset state reaches the others as a level
 that is set by the reset and cleared only by a handshake, so even a reset of
 one cycle is seen.
 
+The reset rises at any point of the cycle, so the flops of one domain take it
+on one edge or the next. The reset flags take it directly. The toggles and
+held buses that leave the domain (request, reply, load and strobe toggles,
+the request and load buses, the reply data and the clk_ref load value) take
+a copy that each reset synchronizer registers twice, so every flag is set at
+least one edge before a toggle or bus that it cancels changes. The spread of
+one edge comes from the reset network, which the release times as a
+single-cycle path.
+
 After a clk_core reset the clk_core copy reports that it needs a reload. The
 clk_cfg side then writes every lane setting again, and only then resumes the
 access that was waiting, repeating it when the reset cut it. After a clk_cfg
@@ -283,9 +318,9 @@ address. A swap that a frame strobe takes drops the record, and a clk_core
 reset clears both ends. The wide compare is registered in the receiver's
 three-cycle hold window, so it adds no logic level to the clk_core path.
 
-A clk_cfg reset leaves ``STAGE_INDEX`` as it is; the port clears it while it
-sees a clk_core reset and holds a write to it, like a staging write, while
-clk_core is in reset or a reload is due. clk_core keeps a staged mark, set by
+A clk_cfg reset leaves ``STAGE_INDEX`` as it is, and the port clears it when
+it sees a clk_core reset. A write to it goes to clk_core like a staging
+write, so it is dropped in that reset and sent again after the reload. clk_core keeps a staged mark, set by
 a staging write that it takes and cleared by its reset, and a commit without
 it writes nothing and sets ``STATUS.rejected``. The interface specification,
 section 8.1, gives the outcomes.
