@@ -503,24 +503,34 @@ POWER_DIR     ?= build/power
 POWER_DEF     ?= $(FLOW_DIR)/6_final.def
 POWER_DEFINES ?=
 
+# The final layout's extracted wires, else wires estimated from the
+# placement. The kit's extraction rules hold one RC corner, so the same
+# file serves the SS and TT reports.
+POWER_SPEF    ?= $(if $(filter $(FLOW_DIR)/6_final.def,$(POWER_DEF)),$(FLOW_DIR)/6_final.spef)
+
 POWER_FILES := $(POWER_DIR)/cells.v sim/ICGx4_ASAP7_75t_R.sv sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv \
                model/fhi_model.sv tb/fhi_stimulus.sv tb/inkster_fhi_tb.sv scripts/idle_power_top.sv
 
-# Workload and idle runs on the netlist of DEF $(1), with the files in folder $(2)
+# Workload and idle runs on the netlist of DEF $(1), with the files in folder
+# $(2). Their activity is reported on the SS and the TT cell libraries, four
+# reports of one thread each side by side.
 IDLE_POWER = POWER_NETLIST='$(RUN_CHECK) scripts/idle_power_netlist.tcl' \
              POWER_SIMULATE='$(SIMULATE_GATES) $(addprefix +define+,$(POWER_DEFINES)) $(POWER_FILES) --top idle_power_top' \
              POWER_ACTIVITY='$(ACTIVITY_OPTIONS)' \
              POWER_REPORT='$(RUN_CHECK) scripts/idle_power.tcl' \
-             python3 scripts/idle_power.py $(1) $(2)
+             python3 scripts/idle_power.py $(1) $(2) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
 
 power-models:
 	@mkdir -p $(POWER_DIR)
 	$(call CELL_MODELS,$(CELL_LIBS),$(POWER_DIR)/cells.v) > $(POWER_DIR)/cells.log 2>&1
 
+# Idle standard-cell power at most 15% of the workload's at SS, with the
+# split of both windows at SS and TT. The TT ratio is for information.
 idle-power: power-models
 	$(call IDLE_POWER,$(POWER_DEF),$(POWER_DIR)/runs) 2>&1 | tee $(POWER_DIR)/idle_power.log
 
-# The same layout with every lane gate held open must miss the limit
+# The same layout and wires with every lane gate held open must miss the
+# limit at SS
 idle-power-bad: power-models
 	@mkdir -p $(POWER_DIR)/cases
 	CASE_IN=$(POWER_DEF) CASE_OUT=$(POWER_DIR)/cases/gates_open.def \

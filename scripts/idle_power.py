@@ -2,11 +2,12 @@
 # ===========================================================================
 # idle_power.py: idle to workload ratio of standard-cell power
 # ===========================================================================
-# Exits with 1 when the ratio is above the limit and with 2 when a figure
-# could not be measured. The commands that it runs come from the
+# Exits with 1 when the ratio at SS is above the limit and with 2 when a
+# figure could not be measured. The commands that it runs come from the
 # environment, as the Makefile sets them.
 
 import argparse
+import gzip
 import os
 import re
 import shlex
@@ -24,8 +25,30 @@ RUNS = {
     "idle": ("idle_from_ns", "idle_to_ns"),
 }
 
+# Cell library corners, with the supply in V and temperature in C that the
+# headers of their Liberty files must give. The targets are given at SS, so
+# only the ratio there is held to the limit.
+CORNERS = {
+    "SS": (0.63, 100.0),
+    "TT": (0.7, 25.0),
+}
+HELD = "SS"
+
+# Five groups at three Vt
+LIBRARIES = 15
+
 SCOPE = "idle_power_top.bench.dut"
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+PARTS = ("internal", "switching", "leakage", "total")
+
+# Rows of the summary, by group of the power report
+ROWS = {
+    "Sequential": "Sequential",
+    "Combinational": "Combinational",
+    "Clock": "Clock",
+    "cells": "standard cells",
+    "Macro": "macros",
+}
 
 
 class Unmeasured(Exception):
@@ -112,26 +135,60 @@ def trim_saif(source, target, ports, window_ps):
     target.write_text("\n".join(kept) + "\n")
 
 
-def power(log):
-    """Group totals of the power report, in W."""
+def conditions(library):
+    """Nominal supply and temperature from the header of a Liberty file."""
+    found = {}
+    with (gzip.open if library.suffix == ".gz" else open)(library, "rt") as text:
+        for line in text:
+            match = re.match(r"\s*nom_(voltage|temperature)\s*:\s*([-+\d.eE]+)\s*;", line)
+            if match:
+                found[match[1]] = float(match[2])
+            if len(found) == 2 or re.match(r"\s*cell\s*\(", line):
+                break
+    if len(found) != 2:
+        raise Unmeasured(f"{library} gives no nominal supply and temperature before its first cell")
+    return found["voltage"], found["temperature"]
+
+
+def check_corner(text, corner, log):
+    libraries = re.findall(r"^cell library (\S+)$", text, re.M)
+    if len(libraries) != LIBRARIES:
+        raise Unmeasured(f"{log} reads {len(libraries)} cell libraries, not {LIBRARIES}")
+    supply, temperature = CORNERS[corner]
+    for library in libraries:
+        read = conditions(Path(library))
+        if read != (supply, temperature):
+            raise Unmeasured(f"{library} is at {read[0]:g} V and {read[1]:g} C, "
+                             f"not {corner} at {supply:g} V and {temperature:g} C")
+
+
+def power(log, corner):
+    """Rows of the power report by group, in W: internal, switching,
+    leakage and total."""
     text = log.read_text()
+    check_corner(text, corner, log)
     unannotated = re.findall(r"^unannotated\s+(\d+)$", text, re.M)
     if len(unannotated) != 1:
         raise Unmeasured(f"{log} has no activity annotation count")
     if int(unannotated[0]):
         raise Unmeasured(f"{log}: {unannotated[0]} pins have no activity from the SAIF")
-    totals = {}
+    rows = {}
     for group in GROUPS:
-        rows = re.findall(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s", text, re.M)
-        if len(rows) != 1:
-            raise Unmeasured(f"{log} has {len(rows)} rows for {group}")
+        found = re.findall(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s", text, re.M)
+        if len(found) != 1:
+            raise Unmeasured(f"{log} has {len(found)} rows for {group}")
         try:
-            totals[group] = float(rows[0][3])
+            rows[group] = [float(value) for value in found[0]]
         except ValueError:
             raise Unmeasured(f"{log}: cannot read the {group} row") from None
-    if any(value < 0 for value in totals.values()) or totals["Macro"] + totals["Pad"] > totals["Total"]:
-        raise Unmeasured(f"{log}: the groups do not fit the total")
-    return totals
+    for part, name in enumerate(PARTS):
+        if any(row[part] < 0 for row in rows.values()) or \
+                rows["Macro"][part] + rows["Pad"][part] > rows["Total"][part]:
+            raise Unmeasured(f"{log}: the groups do not fit the total {name} power")
+
+    # Tie cells fall in no group, so the cells take the total less the macros
+    rows["cells"] = [total - macro - pad for total, macro, pad in zip(rows["Total"], rows["Macro"], rows["Pad"])]
+    return rows
 
 
 def activity(name, netlist, folder):
@@ -166,10 +223,29 @@ def activity(name, netlist, folder):
     return saif, (start_ns, end_ns)
 
 
+def summary(corner, results):
+    """Split of each window's power at one corner, and the ratio."""
+    supply, temperature = CORNERS[corner]
+    print()
+    print(f"{corner}, {supply:g} V, {temperature:g} C, {'held to the limit' if corner == HELD else 'for information'}")
+    print(f"{'run':<9}  {'group':<15}" + "".join(f"  {part + ' mW':>12}" for part in PARTS))
+    for name in RUNS:
+        rows = results[corner, name]
+        for group, label in ROWS.items():
+            print(f"{name:<9}  {label:<15}" + "".join(f"  {value * 1e3:>12.4f}" for value in rows[group]))
+    workload = results[corner, "workload"]["cells"][3]
+    if workload <= 0:
+        raise Unmeasured(f"the workload draws no standard-cell power at {corner}")
+    ratio = results[corner, "idle"]["cells"][3] / workload
+    print(f"{corner} ratio: idle is {ratio * 100:.2f}% of the workload's standard-cell power")
+    return ratio
+
+
 def main():
     parser = argparse.ArgumentParser(description="Idle to workload ratio of standard-cell power")
     parser.add_argument("layout", type=Path, help="DEF of the placed or routed design")
     parser.add_argument("folder", type=Path)
+    parser.add_argument("--spef", type=Path, help="extracted wires of the layout, else they are estimated")
     options = parser.parse_args()
     options.folder.mkdir(parents=True, exist_ok=True)
 
@@ -177,48 +253,51 @@ def main():
     try:
         if not options.layout.is_file():
             raise Unmeasured(f"{options.layout} is no file")
+        if options.spef and not options.spef.is_file():
+            raise Unmeasured(f"{options.spef} is no file")
         run(command("POWER_NETLIST"), options.folder / "netlist.log",
             {"NETLIST_DEF": str(options.layout), "NETLIST_DIR": str(options.folder)})
         netlist = options.folder / "inkster_fhi.v"
         windows = {name: activity(name, netlist, options.folder) for name in RUNS}
 
-        # The power reports take minutes each on one thread, so they run side by side
+        # The power reports take minutes each on one thread, so all four run
+        # side by side
         started = time.time()
         reports = {}
-        for name, (saif, _) in windows.items():
-            log = options.folder / f"{name}_report.log"
-            reports[name] = (start(command("POWER_REPORT"), log, {
-                "POWER_DEF": str(options.folder / "inkster_fhi.def"),
-                "POWER_SAIF": str(saif),
-                "POWER_SCOPE": SCOPE.replace(".", "/")}), log)
+        for corner in CORNERS:
+            for name, (saif, _) in windows.items():
+                log = options.folder / f"{name}_{corner.lower()}_report.log"
+                reports[corner, name] = (start(command("POWER_REPORT"), log, {
+                    "POWER_DEF": str(options.layout),
+                    "POWER_SPEF": str(options.spef or ""),
+                    "POWER_CORNER": corner.lower(),
+                    "POWER_SAIF": str(saif),
+                    "POWER_SCOPE": SCOPE.replace(".", "/")}), log)
         try:
-            for name, (process, log) in reports.items():
+            for key, (process, log) in reports.items():
                 finish(process, log)
-                results[name] = power(log), windows[name][1]
+                results[key] = power(log, key[0])
         finally:
             for process, _ in reports.values():
                 if process.poll() is None:
                     process.kill()
         print(f"power reports in {time.time() - started:.0f} s")
+
+        print()
+        wires = f"extracted ({options.spef})" if options.spef else "estimated from the placement"
+        print(f"layout {options.layout}, wires {wires}")
+        print("windows: " + ", ".join(f"{name} {start_ns} to {end_ns} ns"
+                                      for name, (_, (start_ns, end_ns)) in windows.items()))
+        print("macros: typical views at both corners, outside the ratio")
+        ratios = {corner: summary(corner, results) for corner in CORNERS}
     except (OSError, Unmeasured) as error:
         print(f"IDLE POWER FAIL  not measured: {error}")
         return 2
 
+    verdict = "PASS" if ratios[HELD] <= LIMIT else "FAIL"
     print()
-    print(f"layout {options.layout}, Liberty TT 0.7 V 25 C, wires estimated from the placement")
-    print(f"{'run':<9}  {'window ns':>15}  {'cells mW':>9}  {'macros mW':>9}")
-    cells = {}
-    for name, (totals, (start_ns, end_ns)) in results.items():
-        # Tie cells fall in no group, so the cells take the total less the macros
-        cells[name] = totals["Total"] - totals["Macro"] - totals["Pad"]
-        print(f"{name:<9}  {start_ns:>7}-{end_ns:<7}  {cells[name] * 1e3:>9.3f}  {totals['Macro'] * 1e3:>9.3f}")
-    if cells["workload"] <= 0:
-        print("IDLE POWER FAIL  not measured: the workload draws no standard-cell power")
-        return 2
-    ratio = cells["idle"] / cells["workload"]
-    verdict = "PASS" if ratio <= LIMIT else "FAIL"
-    print()
-    print(f"IDLE POWER {verdict}  idle is {ratio * 100:.2f}% of the workload's standard-cell power, limit {LIMIT * 100:.0f}%")
+    print(f"IDLE POWER {verdict}  idle is {ratios[HELD] * 100:.2f}% of the workload's standard-cell power "
+          f"at {HELD}, limit {LIMIT * 100:.0f}%")
     return 0 if verdict == "PASS" else 1
 
 
