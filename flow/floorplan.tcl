@@ -41,18 +41,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_pair  [expr {2 * $row_height}]
-set core_h    [expr {ceil(sqrt($core_area * $core_aspect) / $row_pair) * $row_pair}]
-set core_w    [expr {$core_h / $core_aspect}]
-set die_w     [expr {$core_w + 2 * $core_margin_x}]
-
 # The height less one pin width must be a whole number of M4 pitches, so
 # that the west pins stay on the M4 tracks in a copy mirrored about the x
 # axis. Any extra height goes above the core.
 set pin_pitch_y 0.048
 set pin_width   0.024
-set die_h [expr {ceil(($core_h + 2 * $core_margin_y - $pin_width) / $pin_pitch_y - 1e-6) * $pin_pitch_y + $pin_width}]
+set row_pair    [expr {2 * $row_height}]
+
+proc outline {core_h} {
+  set core_w [expr {$core_h / $::core_aspect}]
+  set die_w  [expr {$core_w + 2 * $::core_margin_x}]
+  set die_h  [expr {ceil(($core_h + 2 * $::core_margin_y - $::pin_width) / $::pin_pitch_y - 1e-6) * $::pin_pitch_y + $::pin_width}]
+  return [list $core_w $die_w $die_h]
+}
+
+# Die at the planned utilization, for the record
+set core_area    [expr {($cell_area + $macro_area) / $core_utilization}]
+set planned_h    [expr {ceil(sqrt($core_area * $core_aspect) / $row_pair) * $row_pair}]
+lassign [outline $planned_h] planned_w planned_die_w planned_die_h
+puts [format "floorplan: at %.0f%% the core would be %.2f x %.2f um and the die %.3f x %.3f um (%.0f um2)" \
+  [expr {100 * $core_utilization}] $planned_w $planned_h $planned_die_w $planned_die_h \
+  [expr {$planned_die_w * $planned_die_h}]]
+
+set core_h $core_height
+lassign [outline $core_h] core_w die_w die_h
 
 initialize_floorplan \
   -site      $site_name \

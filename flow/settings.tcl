@@ -80,6 +80,12 @@ set place_odb     $flow_dir/2_place.odb
 # Cells (at their scan twins' size) and macros take this share of the core
 set core_utilization 0.54
 
+# The outline is that of the RTL freeze, 54% of the frozen six-lane netlist
+# (core 257.04 x 128.52 um, die 259.200 x 129.624 um, under the 33,600 um2
+# limit). A later netlist keeps it and fills it further, and the floorplan
+# stage prints the die that 54% would take.
+set core_height      128.52
+
 # Core height over width
 set core_aspect      0.5
 
