@@ -284,6 +284,29 @@ patch   = "tests/faults/clear_skips_saturated.patch"
 command = "make --no-print-directory bench-long"
 says    = "LANE_LOCKLOSS after the clear reads 0000ffff, expected 00000000"
 
+# A short clk_core reset that the register port has not yet seen, a step
+# back past re-based positions, and resets that reach the far-reset flags one
+# edge late, sections 3.6, 8 and 8.1
+[[fault]]
+patch = "tests/faults/index_write_local_at_release.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/lane_read_local_at_release.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/step_back_read_run.patch"
+fails = "bench:run/test=rsfec"
+
+[[fault]]
+patch = "tests/faults/request_toggle_early_reset.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+patch = "tests/faults/strobe_toggle_early_reset.patch"
+fails = "bench:run/test=reset_ref"
+
 # ---------------------------------------------------------------------------
 # Goals
 # ---------------------------------------------------------------------------
