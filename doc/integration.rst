@@ -331,11 +331,13 @@ kept through a ``clk_cfg`` reset. After a ``clk_core`` reset the master
 must stage a rule again, ``STAGE_INDEX`` included, before it commits one;
 a commit without a staged rule writes nothing and sets ``STATUS.rejected``.
 
-``ID`` [7:0] gives the metal revision of the part: 0 for release 2.0 and 1
-for release 2.1, which adds the counter clear, ``COMMAND`` bit 4. Software
-that clears the lane counters must read the revision first, because a
-release 2.0 part ignores the bit. The two releases have the same ports,
-pins, outline and hand-off timing arcs within the figures of their runs.
+``ID`` [7:0] gives the revision of the part: 0 for release 2.0, 1 for
+release 2.1, which adds the counter clear, ``COMMAND`` bit 4, and 2 for
+release 3.0. Software that clears the lane counters must read the revision
+first, because a release 2.0 part ignores the bit. The releases have the
+same ports, pins and outline. Release 3.0 is a new layout, so its timing
+arcs are those of its own views, and the interface specification, section
+9, lists what releases 2.0 and 2.1 do differently.
 
 5 Scan and spare cells
 ======================
@@ -347,26 +349,25 @@ The block has 12 scan chains of SDFHx1 flops, and no chain crosses a clock.
 The ``clk_core`` flops are stitched by location over the whole die, region
 by region from west to east, and cut into ten chains of equal length. The
 regional gates are open in both test modes, so a chain passes from one
-region to the next. The chains of release 2.0 are given in the following
-table, with the lengths of release 1.3 for comparison.
+region to the next. The chains of release 3.0 are given in the following
+table, with the lengths of release 2.0 for comparison.
 
 =======  ============  =============================  ==============  ==============
-Chains   Clock         Contents                       Length 1.3      Length 2.0
+Chains   Clock         Contents                       Length 2.0      Length 3.0
 =======  ============  =============================  ==============  ==============
-0 to 9   ``clk_core``  ``clk_core`` flops by place    231 to 1,904    1,241 or 1,242
-10       ``clk_cfg``   ``clk_cfg`` flops              539             541
-11       ``clk_ref``   ``clk_ref`` flops              80              80
+0 to 9   ``clk_core``  ``clk_core`` flops by place    1,241 or 1,242  1,262 or 1,263
+10       ``clk_cfg``   ``clk_cfg`` flops              541             543
+11       ``clk_ref``   ``clk_ref`` flops              80              82
 =======  ============  =============================  ==============  ==============
 
-Chains 2 and 7 hold 1,242 flops and the other ``clk_core`` chains 1,241.
+Chains 2 and 7 hold 1,263 flops and the other ``clk_core`` chains 1,262.
 The SDFHx1 has only an inverted output, so each stage inverts and a chain of
-odd length returns the complement of what was shifted in: chains 2, 7 and 11
-return the data shifted in, and the other nine its complement. The chains hold
-13,033 flops. The six flops of the reset synchronizers have an asynchronous
-reset and stay out of the chains, and the 55 spare flops (section 5.3) join
-no chain. The longest chain is 35% shorter than that of release 1.3, and a
-shift of every chain takes 1,242 tester cycles. Release 2.1 uses no spare
-flop, so its chains, lengths and polarities are those of release 2.0.
+odd length returns the complement of what was shifted in: chains 2, 7 and 10
+return the complement, and the other nine the data shifted in. The chains
+hold 13,247 flops. The six flops of the reset synchronizers have an
+asynchronous reset and stay out of the chains, and the 55 spare flops
+(section 5.3) join no chain. A shift of every chain takes 1,263 tester
+cycles.
 
 ``scan_en`` selects the scan input of every flop, and ``scan_mode`` opens
 every regional clock gate through its test enable. In functional operation
@@ -466,69 +467,20 @@ spare_4_09    219.672     115.830     lane 4
 spare_4_10    243.054     116.100     lane 5
 ============  ==========  ==========  ==========
 
-5.4 Spares used by release 2.1
-------------------------------
+5.4 Spares used
+---------------
 
-The fix in metal of release 2.1 uses 36 spare cells from 14 groups, given
-in the following table with the place of each cell and its use, from
-metal_fix_plan.txt, which ``make eco-plan`` writes. The 19 spare cells and
-one spare flop of each other group, and the unused cells of the 14 groups,
-stay tied and free for a later fix: 41 groups are whole, and every spare
-flop is unused.
-
-================  =======  ========  ========  ==========================================
-Cell              Type     x (um)    y (um)    Use
-================  =======  ========  ========  ==========================================
-spare_1_04_inv2   INVx2    103.194   38.880    ID bit 0 next state
-spare_1_04_nand1  NAND2x1  104.382   38.880    ID bit 0 next state, inverted
-spare_2_09_buf0   BUFx2    210.006   64.530    lane 4 copy of rebuffer768
-spare_3_02_buf1   BUFx4    56.214    90.450    lane 1 copy of rebuffer717
-spare_3_02_inv2   INVx2    55.728    90.450    lane 1 clear
-spare_3_02_nand1  NAND2x1  56.916    90.450    lane 1 reset or clear
-spare_3_02_nor1   NOR2x1   58.860    90.450    lane 1 reset or clear, inverted
-spare_3_04_buf1   BUFx4    103.680   90.450    clear to the lanes on the left
-spare_3_04_nand1  NAND2x1  104.382   90.450    clear, inverted
-spare_3_04_nor0   NOR2x1   106.002   90.450    request and COMMAND bit 4
-spare_3_05_buf1   BUFx4    149.148   90.450    clear to the lanes on the right
-spare_3_10_buf1   BUFx4    243.864   90.450    lane 5 copy of rebuffer12268
-spare_4_00_inv1   INVx1    9.558     116.100   lane 0 clear
-spare_4_00_inv2   INVx2    9.720     116.100   lane 0 copy of rebuffer686
-spare_4_00_nor1   NOR2x1   12.852    116.100   lane 0 reset or clear, inverted
-spare_4_01_buf1   BUFx4    33.588    116.100   lane 1 copy of rebuffer14846
-spare_4_01_inv0   INVx1    32.778    116.100   lane 0 copy of rebuffer712
-spare_4_02_buf0   BUFx2    55.944    116.100   lane 1 copy of rebuffer723
-spare_4_03_buf1   BUFx4    80.298    116.100   lane 2 copy of rebuffer10827
-spare_4_03_inv2   INVx2    79.812    116.100   lane 2 clear
-spare_4_03_nor1   NOR2x1   82.944    116.100   lane 2 reset or clear, inverted
-spare_4_04_inv0   INVx1    102.870   116.100   lane 2 copy of rebuffer731
-spare_4_04_nor0   NOR2x1   106.002   116.100   lane 2 reset or clear, inverted
-spare_4_07_buf1   BUFx4    173.772   115.830   lane 3 copy of rebuffer14855
-spare_4_07_inv0   INVx1    172.962   115.830   lane 3 copy of rebuffer759
-spare_4_07_inv1   INVx1    173.124   115.830   lane 3 clear
-spare_4_07_inv2   INVx2    173.286   115.830   lane 3 copy of u_lane[3].u_control._369_
-spare_4_07_nand0  NAND2x1  174.150   115.830   lane 3 reset or clear
-spare_4_07_nor0   NOR2x1   176.094   115.830   lane 3 reset or clear, inverted
-spare_4_08_inv0   INVx1    197.046   116.100   lane 4 copy of rebuffer767
-spare_4_08_inv1   INVx1    197.208   116.100   lane 4 clear
-spare_4_08_nor0   NOR2x1   200.178   116.100   lane 4 reset or clear, inverted
-spare_4_08_nor1   NOR2x1   200.502   116.100   lane 4 reset or clear, inverted
-spare_4_09_inv1   INVx1    219.834   115.830   lane 5 clear
-spare_4_09_inv2   INVx2    219.996   115.830   lane 5 copy of rebuffer776
-spare_4_09_nor1   NOR2x1   223.128   115.830   lane 5 reset or clear, inverted
-================  =======  ========  ========  ==========================================
-
-A copy is a spare of the kind of a reset buffer of release 2.0, on the same
-input, that keeps the old reset for the other pins of a branch that now
-carries the counter reset (implementation plan, section 12.2).
+Release 3.0 uses no spare cell, so all 55 groups are whole. The fix in
+metal of release 2.1 used 36 cells of 14 groups on the layout of release
+2.0; its plan and scripts are kept in eco/ and run from a checkout of that
+release (implementation plan, section 12).
 
 
 6 Hand-off views
 ================
 
 The views are written into build/views by ``make views`` from the final
-layout, which first builds the merged GDS (``make gds``). The views of
-release 2.1 are written in the same way into build/eco/views by ``make
-eco-views``. They are given in
+layout, which first builds the merged GDS (``make gds``). They are given in
 the following table with the corner or mode of each and the part of each
 that rests on estimates.
 

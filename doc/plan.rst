@@ -599,6 +599,12 @@ Die                                 259.200 x 129.624 um
 Utilization at the first floorplan  53.7%
 ==================================  ====================
 
+The outline of that netlist is kept for every later netlist, whose cells
+then fill the core further, since the specification limits the die to
+33,600 um2. The release 3.0 netlist (63,784 cells) takes 10,361.0 um2 of
+cells, so its core is 54.4% full; at 54% it would need a core of 258.12 x
+129.06 um and a die of 260.280 x 130.152 um (33,876 um2).
+
 Release 1.0 had a die of 265.68 x 132.84 um for 72,728 cells. The same rule
 gives a core of 288.36 x 144.18 um for eight lanes of the release 1.1 RTL
 (81,320 cells, 13,330.3 um2 of cells and 9,113.2 um2 of macros).
@@ -764,27 +770,31 @@ clk_cfg and clk_ref domains and leakage then draw power. At least 90% of
 ``clk_core`` flops sit behind a regional gate, and standard-cell power in the
 idle case must be at most 15% of the workload's.
 
-The measured power of the final layout of the release 1.1 run so10 is given in
-the following table, at TT (0.7 V, 25 C) with the activity of gate-level
-runs of the bench on the final netlist. The workload window is the
+The measured power of the final layout of release 3.0 in run so30 is given
+in the following table, at SS (0.63 V, 100 C), the corner of the targets,
+and at TT (0.7 V, 25 C), with the activity of gate-level runs of the bench
+on the final netlist and its extracted wires. The workload window is the
 ``workload`` run's full-rate traffic, and the idle window is the ``idle``
 run's interval with every lane parked while the register port and the
-timebase run. The sign-off command gives 86.77 mW for the workload with
-the macros' figures added and every pin annotated from the same run.
+timebase run. The macros have typical views only, so their column is the
+same at both corners.
 
-=========  ===================  ================  ==========
-Case       Window               Standard cells    Macros
-=========  ===================  ================  ==========
-workload   15,481 to 27,881 ns  36.476 mW         40.831 mW
-idle       3,033 to 7,433 ns    1.190 mW          1.805 mW
-=========  ===================  ================  ==========
+=========  ===================  ===============  ===============  ==========
+Case       Window               Cells, SS        Cells, TT        Macros
+=========  ===================  ===============  ===============  ==========
+workload   16,380 to 28,781 ns  32.090 mW        40.136 mW        40.831 mW
+idle       3,033 to 7,433 ns    1.507 mW         1.498 mW         1.805 mW
+=========  ===================  ===============  ===============  ==========
 
-Idle standard-cell power is 3.26% of the workload's, against the limit of
-15%. Of the 12,352 ``clk_core`` registers, 12,324 (99.8%) sit behind the
-seven regional gates, and the 28 others are on the ungated branch.
+Idle standard-cell power is 4.70% of the workload's at SS and 3.73% at TT,
+against the limit of 15% at SS. At SS, leakage is 0.347 mW of the idle
+figure and 0.283 mW of the workload's, about eleven times its value at TT.
+Of the 12,624 ``clk_core`` registers, 12,594 (99.8%) sit behind the seven
+regional gates, and the 30 others are on the ungated branch.
 
-Release 1.0 took 37.455 mW in the workload and 0.530 mW idle. Release 1.1
-takes 2.6% less in the workload, against the aim of 10%. The clock pins of
+At TT, release 1.0 took 37.455 mW in the workload and 0.530 mW idle, and
+release 1.1 2.6% less in the workload, against the aim of 10%, with wires
+estimated from the placement. The clock pins of
 the flops and the clock network take about two thirds of the workload's
 standard-cell power, and in the workload every regional gate is open. The
 idle figure grew because the program fetch fields and the status select now
@@ -932,7 +942,9 @@ cell, its place and the fill stay as they are. Only wires and vias change,
 and the new logic is built from the spare groups of section 11.3. Release
 2.0 stays the frozen design: its RTL, scripts and database are rebuilt
 unchanged, and its final DEF and GDS must equal those of the release 2.0
-build (``make frozen-checksums``, with the GDS time stamps set aside).
+build (``make frozen-checksums``, with the GDS time stamps set aside). Its
+files are kept in eco/ and run from a checkout of commit 45c9eae, and the
+make targets and paths named in this section are those of that commit.
 
 12.1 Function
 -------------
@@ -1007,3 +1019,32 @@ counters with 97 ps of slack at SS, and the worst lane reset path at lane
 2's with 32 ps, against 134 ps for that path in release 2.0 (``make
 eco-fix-paths`` on the build of run so20c). The figures of record are in
 the run record "Release 2.1: counter clear in metal".
+
+13 Release 3.0
+==============
+
+Release 3.0 is built from synthesis with the patch of release 2.1 merged
+into the RTL, so it carries the counter clear, and with three repairs of
+release 2.1 made in the RTL. Its ``ID`` [7:0] reads 2.
+
+* The register port sends ``STAGE_INDEX`` accesses and reads of the lane
+  settings to clk_core and acknowledges them with its reply (section 3.2).
+  Release 2.1 served them from clk_cfg and held them only while it saw a
+  clk_core reset, so an access presented right after a reset that had
+  ended before its flag reached clk_cfg was acknowledged early, and a
+  ``STAGE_INDEX`` write was then cleared.
+* The senders of every crossing take a late copy of their domain's reset
+  (section 3.3). In release 2.1 they took the reset itself, so a flag that
+  took it one edge after a toggle arrived too late, and the far side could
+  do the last access again or take a frame strobe.
+* The delay line keeps a receipt tag for each block and counts blocks
+  synced on receipt (section 2.4). Release 2.1 kept positions through a
+  step back only when the stream sent had been synced for longer than the
+  step, which a step that re-based the counts had shortened.
+
+The outline is that of the RTL freeze (section 6.1). The repaired netlist
+has 63,784 cells in the synthesis report and fills the core to 54.4% at the
+floorplan; 54% would take a die of 260.280 x 130.152 um (33,876 um2), above
+the specification's 33,600 um2. The run record "Release 3.0: three repairs
+laid out" gives the runs and the figures against those of release 2.1.
+
