@@ -515,7 +515,7 @@ POWER_FILES := $(POWER_DIR)/cells.v sim/ICGx4_ASAP7_75t_R.sv sim/fakeram7_256x34
 # $(2). Their activity is reported on the SS and the TT cell libraries, four
 # reports of one thread each side by side.
 IDLE_POWER = POWER_NETLIST='$(RUN_CHECK) scripts/idle_power_netlist.tcl' \
-             POWER_SIMULATE='$(SIMULATE_GATES) +define+GATE_LEVEL $(addprefix +define+,$(POWER_DEFINES)) $(POWER_FILES) --top idle_power_top' \
+             POWER_SIMULATE='$(SIMULATE_GATES) $(addprefix +define+,$(POWER_DEFINES)) $(POWER_FILES) --top idle_power_top' \
              POWER_ACTIVITY='$(ACTIVITY_OPTIONS)' \
              POWER_REPORT='$(RUN_CHECK) scripts/idle_power.tcl' \
              python3 scripts/idle_power.py $(1) $(2) $(if $(POWER_SPEF),--spef $(POWER_SPEF))

@@ -555,7 +555,7 @@ fix and the runs, checks and planted faults that cover it.
        always a write.
      - bench ``reset_cfg`` (``COMMAND`` = 0x11 cut at clk_cfg edges 0 to 7,
        presented again, ``STATUS`` and every counter of the six lanes read
-       back); fault ``eco_clear_with_write_qualifier``
+       back); fault ``clear_with_write_qualifier``
    * - T2
      - An OR on the read data register's input can only force a 0, since
        the register holds the complement, and an OR after it drives
@@ -567,7 +567,7 @@ fix and the runs, checks and planted faults that cover it.
      - every bench run (``ID`` reads 0x494B_0601 at bring-up, and
        ``cfg_rdata`` must be 0 outside ``cfg_ack`` with ``cfg_addr`` held
        at 0 while idle), the sign-off gate simulation of the final
-       netlist; fault ``eco_revision_outside_ack``
+       netlist; fault ``revision_outside_ack``
    * - T3
      - A spare flop put on a chain would fail the scan check, and a chain
        that gains one flop changes its polarity.
@@ -595,7 +595,7 @@ fix and the runs, checks and planted faults that cover it.
        requests that meet (section 7).
      - bench ``collide`` (24 trials of 0x11 with a mask-0 head rule, with
        the streams paused before each write, ``LANE_HITS`` at most 1);
-       fault ``eco_event_counted_at_clear``
+       fault ``event_counted_at_clear``
    * - T6
      - Synthesis of the patched RTL regroups logic far from the change, so
        its netlist cannot guide the edit.
@@ -607,8 +607,8 @@ fix and the runs, checks and planted faults that cover it.
 The other cases of the fix are covered as follows. A clear in traffic with
 every counter of every lane read back, and a parked lane that keeps its
 counts and is cleared once woken, are in the ``reset_core`` run; the fault
-``eco_lockloss_kept_in_lane5`` and the release 2.0 RTL
-(``eco_counter_clear_left_out``) fail it. A clear in the first cycle after
+``lockloss_kept_in_lane5`` and the release 2.0 RTL
+(``counter_clear_left_out``) fail it. A clear in the first cycle after
 a clk_cfg and after a clk_ref reset are in ``reset_cfg`` and
 ``reset_ref``, and the long runs ``gearbox_saturate`` and
 ``lockloss_saturate`` clear saturated counters (fault
@@ -628,3 +628,67 @@ The following points remain:
 * On the release 2.0 RTL, the ``reset_cfg`` run stops at its ``ID`` read,
   before the clear cases, so those cases were seen failing on an RTL with
   the revision and without the clear.
+
+7 Repairs at release 3.0
+========================
+
+Three faults of release 2.1 break rules of the interface specification.
+Each row of the following table gives the failing case, its severity, the
+repair in the RTL of release 3.0 (implementation plan, section 13) and the
+bench cases and planted faults that cover it. Each bench case fails on the
+RTL of release 2.1 with the message given in the run record "Release 3.0:
+three repairs laid out".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 24 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Repair
+     - Covered by
+   * - R1
+     - A ``STAGE_INDEX`` write or lane setting read presented right after
+       a clk_core reset that ended before the register port saw it was
+       served in clk_cfg and acknowledged before the reload, and the write
+       was then cleared.
+     - serious
+     - Both go to clk_core and are acknowledged with its reply, which a
+       clk_core reset drops until the reload is done.
+     - bench ``reset_core`` (resets of 0.4, 1 and 2 cycles, lanes in
+       traffic and parked); faults ``index_write_local_at_release`` and
+       ``lane_read_local_at_release``
+   * - R2
+     - A step back that landed while synced, after an earlier step had
+       re-based the counts, dropped the positions of blocks synced on
+       receipt, so a codeword kept its received parity and a later step
+       landed off a basic-frame boundary.
+     - serious
+     - Receipt tags and counts of blocks synced on receipt decide whether
+       a step keeps the positions.
+     - bench ``rsfec`` and ``steps`` (the RS-FEC and CPRI cases); fault
+       ``step_back_read_run``
+   * - R3
+     - A clk_cfg or clk_ref reset whose flag flop took it one edge after a
+       toggle let the far side take the toggle's change as a transfer, so
+       the last access was done again or a frame strobe was made.
+     - serious
+     - The toggles and held buses take a copy of the reset two edges late.
+     - bench ``reset_cfg`` and ``reset_ref`` (flags held out of the reset
+       for one edge); faults ``request_toggle_early_reset`` and
+       ``strobe_toggle_early_reset``
+
+The following points remain:
+
+* The crossing cases replay a swap. A counter cleared twice and a write of
+  old data are not tested, and no case holds the reply data or the clk_ref
+  load value out of the reset.
+* No case steps ahead across a lock loss onto a block locked but unsynced
+  on receipt, which release 3.0 now sends unsynced.
+* A step back across a lock loss between the block before its target and
+  the last block sent leaves positions unsynced, which the interface
+  specification, section 3.6, states, and no case tests it.
+* ``STAGE_INDEX`` reads and lane setting reads now take a clk_core round
+  trip, and a ``STAGE_INDEX`` read presented in a clk_core reset waits for
+  the reload.
