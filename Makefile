@@ -249,7 +249,7 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.md5
 # own, without $(MAKE), so that make -n only prints it.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_CHECKS := check-floorplan clock-report gated-share slvt-share scan-sim idle-power xprop \
-                  check-views bench-long
+                  check-views bench-long late-reset
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_FLAGS  ?=
 
@@ -445,6 +445,47 @@ bench-long-bad:
 	@echo "bench-long failed the saturating codeword count and FRAME_COUNT, the wrapping LANE_GEARBOX, LANE_LOCKLOSS and eCPRI block number and the clear that skips a saturated counter as expected"
 
 # ---------------------------------------------------------------------------
+# Late reset flags
+# ---------------------------------------------------------------------------
+# The reset_cfg and reset_ref runs with the probe that holds the far-reset
+# flags out of one reset edge. The probe is bound inside the crossings, which
+# the sign-off bench may not reach, so it is compiled here alone. A run must
+# pass and must not have skipped the cases. LATE_RESET_RTL names the RTL.
+.PHONY: late-reset late-reset-bad
+
+LATE_RESET_RTL ?= $(RTL)
+LATE_RESET_DIR ?= build/late_reset
+
+late-reset:
+	@mkdir -p $(LATE_RESET_DIR)
+	@failed=0; \
+	for run in reset_cfg reset_ref; do \
+	  log=$(LATE_RESET_DIR)/$$run.log; status=0; \
+	  $(SIMULATE) $(LATE_RESET_RTL) $(BENCH_FILES) tests/late_reset_probe.sv --top inkster_fhi_tb \
+	    +test=$$run > $$log 2>&1 || status=$$?; \
+	  { grep -h 'BENCH FAIL' $$log || true; } | head -3; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $$log; then echo "late-reset: $$run failed"; failed=1; \
+	  elif grep -q 'late reset probe is not bound' $$log; then echo "late-reset: $$run skipped the cases"; failed=1; \
+	  else echo "late-reset: $$run passed with the probe"; fi; \
+	done; \
+	exit $$failed
+
+# The toggles on the early reset, as in release 2.1, must fail both runs
+late-reset-bad:
+	@rm -rf $(LATE_RESET_DIR)/bad
+	@mkdir -p $(LATE_RESET_DIR)/bad
+	cp -r rtl $(LATE_RESET_DIR)/bad/rtl
+	patch -d $(LATE_RESET_DIR)/bad -p1 --no-backup-if-mismatch < tests/faults/request_toggle_early_reset.patch
+	patch -d $(LATE_RESET_DIR)/bad -p1 --no-backup-if-mismatch < tests/faults/strobe_toggle_early_reset.patch
+	@status=0; $(MAKE) --no-print-directory late-reset LATE_RESET_RTL="$(addprefix $(LATE_RESET_DIR)/bad/,$(RTL))" \
+	  LATE_RESET_DIR=$(LATE_RESET_DIR)/bad > $(LATE_RESET_DIR)/bad/make.log 2>&1 || status=$$?; \
+	cat $(LATE_RESET_DIR)/bad/make.log; \
+	if [ $$status -eq 0 ]; then echo "late-reset passed the toggles on the early reset"; exit 1; fi
+	@grep -q '^late-reset: reset_cfg failed' $(LATE_RESET_DIR)/bad/make.log
+	@grep -q '^late-reset: reset_ref failed' $(LATE_RESET_DIR)/bad/make.log
+	@echo "late-reset failed the toggles on the early reset as expected"
+
+# ---------------------------------------------------------------------------
 # Scan shift simulation
 # ---------------------------------------------------------------------------
 .PHONY: scan-netlist scan-sim scan-sim-bad
@@ -543,7 +584,7 @@ idle-power-bad: power-models
 
 # Every CI step runs, and the summary line counts them
 CI_STEPS := signoff-ci ci-flow ci-flow-bad equivalence early check-floorplan check-floorplan-bad xprop xprop-bad \
-            bench-long bench-long-bad
+            bench-long bench-long-bad late-reset late-reset-bad
 
 ci:
 	@scripts/ci_steps.sh $(CI_STEPS)

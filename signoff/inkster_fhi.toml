@@ -286,7 +286,8 @@ says    = "LANE_LOCKLOSS after the clear reads 0000ffff, expected 00000000"
 
 # A short clk_core reset that the register port has not yet seen, a step
 # back past re-based positions, and resets that reach the far-reset flags one
-# edge late, sections 3.6, 8 and 8.1
+# edge late, sections 3.6, 8 and 8.1. The last two need the late reset probe
+# inside the crossings, which only make late-reset compiles.
 [[fault]]
 patch = "tests/faults/index_write_local_at_release.patch"
 fails = "bench:run/test=reset_core"
@@ -300,12 +301,16 @@ patch = "tests/faults/step_back_read_run.patch"
 fails = "bench:run/test=rsfec"
 
 [[fault]]
-patch = "tests/faults/request_toggle_early_reset.patch"
-fails = "bench:run/test=reset_cfg"
+name    = "request_toggle_early_reset"
+patch   = "tests/faults/request_toggle_early_reset.patch"
+command = "make --no-print-directory late-reset"
+says    = "late-reset: reset_cfg failed"
 
 [[fault]]
-patch = "tests/faults/strobe_toggle_early_reset.patch"
-fails = "bench:run/test=reset_ref"
+name    = "strobe_toggle_early_reset"
+patch   = "tests/faults/strobe_toggle_early_reset.patch"
+command = "make --no-print-directory late-reset"
+says    = "late-reset: reset_ref failed"
 
 # ---------------------------------------------------------------------------
 # Goals
