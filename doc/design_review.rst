@@ -675,15 +675,16 @@ three repairs laid out".
        the last access was done again or a frame strobe was made.
      - serious
      - The toggles and held buses take a copy of the reset two edges late.
-     - bench ``reset_cfg`` and ``reset_ref`` (flags held out of the reset
-       for one edge); faults ``request_toggle_early_reset`` and
-       ``strobe_toggle_early_reset``
+     - ``make late-reset``, the ``reset_cfg`` and ``reset_ref`` runs with a
+       probe that holds the flags out of the reset for one edge; faults
+       ``request_toggle_early_reset`` and ``strobe_toggle_early_reset``
 
 The following points remain:
 
 * The crossing cases replay a swap. A counter cleared twice and a write of
   old data are not tested, and no case holds the reply data or the clk_ref
-  load value out of the reset.
+  load value out of the reset. The sign-off bench may not reach inside the
+  design, so it skips these cases, which ``make late-reset`` runs.
 * No case steps ahead across a lock loss onto a block locked but unsynced
   on receipt, which release 3.0 now sends unsynced.
 * A step back across a lock loss between the block before its target and
