@@ -46,6 +46,10 @@ M5 straps across macros     finish, ECO  +44.7     0         +11.6     0        
 2.0 release, so19           finish       +24.6     0         +9.9      0         0      19,257 um2, 58%
 2.1 fix in metal, so20c     ECO, finish  +24.6     0         +9.9      0         0      19,257 um2, 58%
 2.1 release, so21           ECO, finish  +24.6     0         +9.9      0         0      19,257 um2, 58%
+3.0 first layout            route        -13.8     -         +10.0     0         -      -
+3.0 reply image registered  finish       +17.8     0         +11.2     0         0      -
+3.0 outline of RTL freeze   finish       +23.3     0         +10.5     0         0      19,465 um2, 59%
+3.0 record, so30            finish       +23.3     0         +10.5     0         0      19,465 um2, 59%
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
 The records beside this table give the cause and fix of each change. The
@@ -72,3 +76,8 @@ release 2.1 on that layout in the record run so20c and the release run
 so21, from the timing report of its finish step; its record is "Release 2.1: counter clear in metal",
 which gives the sign-off command's slacks (+30.9 ps of setup at SS, +7.7 ps
 of hold at FF), the paths through the used spares and the release run.
+
+The rows headed 3.0 are described in the record "Release 3.0: three repairs
+laid out". The first stopped at global route below the setup floor, and the
+second built a die above the outline limit, so neither was routed on or
+kept.
