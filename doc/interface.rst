@@ -257,12 +257,12 @@ of block_(k−1) and a smaller one drops bits.
 
 The first block after a step keeps the position that it was given on receipt,
 provided the stream sent was synced when the step landed and the block before
-it was synced on receipt, with no lock loss between that block and the last
-block sent before the step. A block is synced on receipt once a start block
-has been received since lock was last gained. Otherwise the first block after
-the step is unsynced, and positions stay unsynced until the next start block
-as below. A step that lands
-while the stream sent is unsynced (``FILL`` after a wake, or before the first
+it was synced on receipt. A block is synced on receipt once a start block has
+been received since lock was last gained. Otherwise the first block after the
+step is unsynced, and positions stay unsynced until the next start block as
+below. A step back across a lock loss also leaves positions unsynced, and
+after a step ahead across a lock loss they are undefined until the next start
+block. A step that lands while the stream sent is unsynced (``FILL`` after a wake, or before the first
 hyperframe start) leaves positions unsynced until the next start block, whose
 hyperframe count Z (CPRI) or codeword count (RS-FEC) is then 0. A later step
 that lands while the stream sent is synced keeps the counts so re-based. On

@@ -92,6 +92,10 @@ refused the bound probe in the bench itself. The probe now stands apart and
 The record run so30, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 clone of commit 97d0d8a, gave SIGNOFF PASS with every own check passing in
 37 minutes, and CI passed its 13 steps at the same commit in 14.8 minutes.
+The release run so31, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of commit 472377c, gave SIGNOFF PASS under the release bars with every
+own check passing, its figures within the record's bounds (21 of 21), in 38
+minutes.
 Its mutation draw left four survivors, listed in the README: three change
 the expressions of earlier survivors, and survivor 106 holds bit 8 of the
 delay line's read-side receipt run at 1, which matters only with a lock

@@ -50,6 +50,7 @@ M5 straps across macros     finish, ECO  +44.7     0         +11.6     0        
 3.0 reply image registered  finish       +17.8     0         +11.2     0         0      -
 3.0 outline of RTL freeze   finish       +23.3     0         +10.5     0         0      19,465 um2, 59%
 3.0 record, so30            finish       +23.3     0         +10.5     0         0      19,465 um2, 59%
+3.0 release, so31           finish       +23.3     0         +10.5     0         0      19,465 um2, 59%
 ==========================  ===========  ========  ========  ========  ========  =====  ================
 
 The records beside this table give the cause and fix of each change. The
